@@ -1,0 +1,450 @@
+Yerres-SGM specification
+========================
+
+Yerres-SGM is the profiling engine of a track-inspection camera ASIC in IHP
+SG13G2. Two stereo pairs view the laser sheet on each rail, one from the gauge
+side and one from the field side, so the chip has four pairs. Four identical
+matching partitions (``sgm_pair``, instances ``u_pair0`` to ``u_pair3`` from
+west to east) turn rectified pixel pairs into one disparity point per image
+row. The top level (``yerres_sgm``) triangulates each point, rotates it into
+the rail frame, registers each rail's profile to the design rail section and
+streams points, deviations and head-wear figures on a 32-bit AXI4-Stream.
+Configuration is APB3 on its own clock. Memory BIST runs March C- on all
+twenty SRAM macros.
+
+Ports, registers and word formats are in the interface description
+(``interface.rst``). This document gives the function, exactly enough for the
+reference model (``model/``), and the physical plan.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - core
+     - ``clk``
+     - 8.680 ns (115.2 MHz)
+     - every datapath, memory, BIST engine, the stream and both chains
+   * - APB
+     - ``pclk``
+     - 20.0 ns (50 MHz), asynchronous to ``clk``
+     - APB slave and its side of the access handshake
+   * - scan shift
+     - ``clk`` and ``pclk``
+     - 40.0 ns (25 MHz), mode ``shift`` only
+     - every scan flop
+
+``rst_n`` is the core reset and ``presetn`` the APB reset. Both are asserted
+asynchronously and released through a two-stage reset synchronizer in the
+domain that uses them. Each partition receives the raw ``rst_n`` and
+synchronizes it itself, so no reset release is timed across the strip. The
+top sends no command word until 16 cycles after its own release, which is
+later than any partition's release.
+
+``test_mode`` bypasses every reset synchronizer and forces every clock gate
+open through its test enable together with ``scan_en``. The two clocks never
+share a scan chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Case analysis
+     - Timed
+   * - ``func``
+     - ``test_mode`` = 0, ``scan_en`` = 0
+     - everything at speed, BIST engines included
+   * - ``bist``
+     - ``test_mode`` = 0, ``scan_en`` = 0, every macro's ``A_BIST_EN`` = 1
+     - memory BIST, macros on their BIST port
+   * - ``shift``
+     - ``test_mode`` = 1, ``scan_en`` = 1
+     - shift paths at 25 MHz
+
+Every crossing between ``pclk`` and ``clk`` is either a two-flop synchronizer
+(wrapper ``sync_2ff``) or data held stable under a four-phase request and
+acknowledge handshake. No multicycle or false path is used inside one clock.
+
+Data rate and frame timing
+--------------------------
+
+A partition works on a window of 256 columns by 128 rows. It takes at most one
+pixel pair every two ``clk`` cycles (57.6 Mpair/s). The partition runs a
+free-running slot counter that alternates phase 0 and phase 1 from reset. A
+pair accepted in either phase is processed in the next phase-0 cycle, so every
+pipeline stage works once per two-cycle slot whatever the phase of
+``pix_valid``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Cycles
+     - Derivation
+   * - line, minimum
+     - 516
+     - 256 pairs of 2 cycles, then 2 empty slots
+   * - frame, minimum
+     - 66,556
+     - 128 lines of 516, then 256 empty slots (512 cycles)
+   * - profiles per second and pair
+     - 1,731
+     - 115.2e6 / 66,556; the requirement is 1,700
+
+Throughput does not depend on ``DISPARITIES``, since all disparities are
+processed in parallel once per pair.
+
+Matching partition
+------------------
+
+``DISPARITIES`` (written D below) is set in ``sgm_pkg`` and never overridden.
+It is 32, and any value from 24 to 32 is allowed. Columns are x = 0 to 255 and
+rows y = 0 to 127 in input order. L(x, y) and R(x, y) are the left and right
+pixels.
+
+Pixel input (``pair_input``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A pair is offered when ``pix_valid`` is high. ``pix_sof`` marks the first pair
+of a frame and ``pix_sol`` the first pair of a line. ``pix_sof`` implies the
+start of a line. The input keeps a column and a row counter.
+
+* A pair offered in the cycle right after an accepted pair is dropped and
+  counted as a protocol error. It does not move the counters.
+* ``pix_sof`` starts row 0 at column 0. If the previous frame is still open
+  (fewer than 128 complete rows), it is cut (see below).
+* ``pix_sol`` without ``pix_sof`` starts the next row at column 0.
+* A pair without a marker takes the next column.
+* Pairs at columns past 255 and rows past 127 are dropped and counted.
+* A row is complete when column 255 has been accepted. A row that is ended by
+  a marker before that is short: it is marked bad and counted as a protocol
+  error. Pairs before the first ``pix_sof`` after enable are ignored and not
+  counted.
+
+While the pair is disabled, the input accepts nothing and counts nothing. It
+starts at the next ``pix_sof`` after the enable. Disabling in mid-frame cuts
+the frame.
+
+The protocol error count of a frame saturates at 255 and is sent in the frame's
+end-of-profile word.
+
+Line buffer (``line_buffer``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One 256x64 macro holds rows y-1 to y-4 of both images, one word per column.
+In each slot the column of the current pair is read, and the word made of the
+new pair and the three newest stored rows is written back in a later phase-1
+cycle.
+Reads use phase-0 cycles and writes phase-1 cycles, so a read and a write
+never meet (an RTL assertion shows it). The macro's output is captured in a
+register with no logic in front of it.
+
+Census transform (``census5x5``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pair at (x, y) completes the 5x5 windows centred at (cx, cy) =
+(x - 2, y - 2) in both images. For each image the signature has 24 bits, one
+for each neighbour in raster order (top-left first, centre skipped). Bit k is
+1 when neighbour k is less than the centre pixel. Bit 0 is the top-left
+neighbour (cx - 2, cy - 2) and bit 23 the bottom-right one.
+
+A centre is valid when 2 <= cx <= 253, 2 <= cy <= 125, and none of rows
+cy - 2 to cy + 2 is bad.
+
+Matching cost (``hamming_cost``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each valid left centre cx and disparity d = 0 to D-1, the cost C(cx, d)
+is the number of differing bits between the left signature at cx and the
+right signature at cx - d, 0 to 24 (5 bits). Where cx - d < 2 the cost is 24.
+The right signatures are kept in a delay line of D entries. The cost vector
+has 5·D bits (160 at D = 32).
+
+Left-to-right aggregation (``aggregate_l2r``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Along each row, for the valid centres cx = 2 to 253:
+
+.. code-block:: text
+
+   Lr(2, d)  = C(2, d)
+   Lr(x, d)  = min(63, C(x, d) + min(Lr(x-1, d),
+                                     Lr(x-1, d-1) + P1,
+                                     Lr(x-1, d+1) + P1,
+                                     Lmin(x-1) + P2) - Lmin(x-1))
+   Lmin(x)   = min over d of Lr(x, d)
+
+Terms with d-1 < 0 or d+1 > D-1 are left out. Values are 6 bits. P1 (0 to 63)
+and P2 (0 to 63) are configuration. The recursion is two register stages,
+which is exactly one slot: stage one forms every lane, stage two forms the
+32-input minimum. It can't be pipelined further, since the next column needs
+both.
+
+Top-to-bottom aggregation (``aggregate_t2b``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Down each column, with the same recursion on the previous valid centre row:
+
+.. code-block:: text
+
+   Lt(x, y, d) = C(x, d)                          first valid row after an invalid one
+   Lt(x, y, d) = min(63, C(x, d) + min(Lt(x, y-1, d),
+                                       Lt(x, y-1, d-1) + P1,
+                                       Lt(x, y-1, d+1) + P1,
+                                       Tmin(x, y-1) + P2) - Tmin(x, y-1))
+
+Tmin is the minimum over d of the stored lanes, recomputed after the read. The
+first valid row is cy = 2, and after a bad row the recursion restarts on the
+next valid centre row. The previous row's lanes (6·D bits) are held in three
+256x64 macros at the column's address: lane bits [63:0] in macro 0, [127:64]
+in macro 1 and [191:128] in macro 2 (bits beyond 6·D are written as 0). The
+value is read 256 slots after it was written, so this path is pipelined
+freely. Reads use phase-0 cycles and writes phase-1 cycles.
+
+Winner selection (``winner_select``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each valid centre, S(d) = Lr(x, d) + Lt(x, y, d) (7 bits).
+
+* d* is the lowest d with the least S.
+* S2 is the least S(d) over d outside d*-1 to d*+1. The match is unique when
+  S2 - S(d*) >= U, the uniqueness margin (0 to 127). With no d outside the
+  range, the match is unique.
+* For 1 <= d* <= D-2, with a = S(d*-1), b = S(d*), c = S(d*+1),
+  n = a - c and m = a + c - 2b, the fraction is
+  f = sign(n) · floor((8·|n| + floor(m/2)) / m), limited to -8 to 8, and 0
+  when m = 0. For d* = 0 or D-1, f = 0.
+* The disparity is q = 16·d* + f, 9 bits with 4 fractional bits.
+
+Stripe picker (``stripe_picker``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each centre row cy the picker finds the peak: the lowest cx among the
+valid centres of the row with the greatest left pixel L(cx, cy). The row has a
+point when that pixel exceeds the stripe threshold T (0 to 255) and the match
+at the peak is unique. The point carries q and cx.
+
+The picker sends exactly one point word per row, in row order, with
+``valid`` = 0 where the row has no point.
+
+* The word for row cy is sent when input row cy + 2 ends (complete or short).
+* The words for rows 0 and 1 are sent when input rows 0 and 1 end, and always
+  have ``valid`` = 0.
+* When row 127 ends, the words for rows 125, 126 and 127 are sent, followed by
+  the end-of-profile word with a row count of 128.
+* When a frame is cut (a new ``pix_sof`` before row 127 ends, or a disable),
+  no further point word is sent for it. Once the pipeline is empty, the
+  end-of-profile word is sent with the number of point words sent and the cut
+  flag.
+
+Chain interface (``pair_chain``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Result words travel eastward from ``u_pair0`` to the top, command words
+westward from the top. Each partition registers both chains at both of its
+edges. A word from the west always passes first; the partition's own words
+wait in an 8-word FIFO. A partition makes at most 5 words in a burst (three
+point words, the end-of-profile word, and a BIST result), so the FIFO cannot
+overflow. Every command word is applied by each partition and forwarded.
+
+Memory BIST (``mbist_march``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A BIST command word starts March C- on the four macros of the partition in
+parallel, over their BIST ports:
+
+.. code-block:: text
+
+   up-or-down (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up-or-down (r0)
+
+"0" is the macro's background word and "1" its inverse. The background is all
+zeros, the write data comes from one bit per macro, and every bit of each
+read word is compared. ``A_BIST_EN`` rises one idle cycle before the first
+access and falls one idle cycle after the last, with ``A_MEN`` and
+``A_BIST_MEN`` low in both. The result word lists a fail bit per macro.
+
+Top level
+---------
+
+Register file and access handshake
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The APB slave sends each access to the core domain under a four-phase
+handshake: address, data and direction are held in registers without reset,
+the request is a level through ``sync_2ff``, and the core returns a level
+acknowledge through ``sync_2ff`` with the read data held stable. The
+configuration exists once, in the ``clk`` domain. Writes to the partition
+registers of the register file are sent over the command chain as well.
+
+Triangulation
+~~~~~~~~~~~~~
+
+For a point word of pair p with disparity q and row r (all integers, ``>>``
+is an arithmetic shift to minus infinity, sat16 limits to -32767 to 32767):
+
+.. code-block:: text
+
+   Z = range[q]                               unsigned 16 bits, range table
+   s = (Z * LAT[p]) >> 16                     LAT unsigned 16 bits
+   Y = sat16((r - RC[p]) * s)
+   y = sat16(((COS[p] * Y - SIN[p] * Z) >> 14) + TY[p])
+   z = sat16(((SIN[p] * Y + COS[p] * Z) >> 14) + TZ[p])
+
+COS, SIN, TY and TZ are signed 16 bits, RC is 7 bits. One pipelined multiplier
+is shared by the five products. Coordinates are in the calibration's unit,
+1/32 mm as delivered.
+
+Frame sets and profile banks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame set holds at most one frame from each pair, in one of two profile
+banks (512x32 each, word address = pair x 128 + row).
+
+* A pair's frame starts with its point word for row 0.
+* It joins the newest filling set if that set has no frame of the pair and
+  was opened less than W cycles ago (register ``SET_WINDOW``, default 60,000).
+  Otherwise it opens a new set in a free bank. With no free bank the frame is
+  dropped, and counted for the pair in ``DROP_COUNT``.
+* A frame ends with the pair's end-of-profile word. Its row count says how
+  many rows were written. Rows past the count, and every row of a pair with no
+  frame in the set, are absent when the bank is drained.
+* A set closes when every frame that joined it has ended, and either its
+  window has expired or every enabled pair has joined it. It is then fitted
+  and drained, and its bank becomes free when the last word has been sent.
+
+With all pairs at one frame period F and any constant skew, each set spans at
+most W + F plus the pipeline's latency, and a bank is needed again only 2F
+after the set opened. W = 60,000 leaves 6,556 cycles at the minimum frame
+period for the last rows, the fit and the drain of 1,029 words. A pair whose
+frame is missing (no ``pix_sof``) is absent from that set alone. Disabling a
+pair ends its frame, so sets then close without it.
+
+Registration
+~~~~~~~~~~~~
+
+Pairs 0 and 1 are on rail 0, pairs 2 and 3 on rail 1. For each present point
+of rail k, after triangulation:
+
+.. code-block:: text
+
+   running surface, when RSMIN[k] <= y <= RSMAX[k]:
+       i  = clamp((y - Y0[k]) >> SHIFT[k], 0, 255);  zt = template[k*256 + i][31:16]
+       e  = z - zt
+   gauge face, otherwise, when GFMIN[k] <= z <= GFMAX[k]:
+       i  = clamp((z - Z0[k]) >> SHIFT[k], 0, 255);  yt = template[k*256 + i][15:0]
+       e  = y - yt
+   neither: the point is not classified
+
+While the set fills, the residuals are summed per rail and class. When the set
+closes, the vertical offset is DZ = trunc(sum / n) over running-surface points
+and the lateral offset DY = trunc(sum / n) over gauge-face points, with trunc
+towards zero. A fit with fewer than ``MIN_POINTS`` points (default 8) is
+invalid. During the drain, each classified point's deviation is
+sat16(e - DZ) or sat16(e - DY), and its reserved code 0x8000 when its fit is
+invalid. The wear figures of a rail are the largest of 0 and -deviation over
+its running-surface points (vertical) and over its gauge-face points
+(lateral), or 0x8000 when that fit is invalid.
+
+The template is read once per point in the fit and once in the drain. The fit
+has priority, and the drain waits a cycle when both want it.
+
+Stream
+~~~~~~
+
+A closed set is sent as one packet of 1,029 words: a header, two words for
+each of the 512 rows (pair-major, then row), and four wear words. The formats
+are in the interface description. The drain follows ``m_axis_tready``.
+
+Memory BIST
+~~~~~~~~~~~
+
+BIST is started by ``CTRL.BIST_START`` or a rising edge of ``bist_start``.
+It clears every pair's enable, ends a packet in progress with the abort word
+(the next word sent, with ``m_axis_tlast``), discards every open set, sends
+the BIST command over the chain, and runs March C- on the four top macros. It
+clears the table-loaded status bits, because March C- overwrites the tables.
+``bist_done`` rises when all twenty results are in, with ``bist_pass`` high
+when none failed. Pairs can be enabled again only after both tables have been
+rewritten to their last word.
+
+Physical plan
+-------------
+
+Sizes
+~~~~~
+
+Utilization is standard-cell area plus macro area over the core area, as the
+floorplan counts it. The targets bind the placed design with scan, before the
+clock tree, fill, decap and spares. The figures below are the plan's
+estimates; the measured ones are in the README.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Estimate
+   * - 256x64 macro
+     - 784.48 x 118.78 um, 93,181 um2, pins on one long edge
+   * - 512x32 macro
+     - 416.64 x 191.34 um, 79,720 um2
+   * - 512x16 macro
+     - 236.80 x 191.34 um, 45,309 um2
+   * - partition cells
+     - 17,000, about 340,000 um2
+   * - partition core at 54%
+     - (340,000 + 372,722) / 0.54 = 1.32 mm2
+   * - top cells
+     - 13,000, about 222,000 um2
+   * - top-logic region at 52%
+     - (222,000 + 284,470) / 0.52 = 0.97 mm2
+
+Floorplan
+~~~~~~~~~
+
+The die is a strip of about 7:1 between the camera interface (north) and the
+frame store (south). From west to east it holds ``u_pair0`` to ``u_pair3``,
+all placed R0, then the top-logic region. Channels between partitions are 40
+um. Every chain hop joins an east edge to the next partition's west edge.
+
+A partition's west column stacks, north to south: T2B macro 0 (R0, pins
+south), logic band 1, T2B macro 1 (MX, pins north), T2B macro 2 (R0, pins
+south), logic band 2, line-buffer macro (MX, pins north). Band 1 holds the T2B
+lanes of macros 0 and 1, band 2 those of macro 2 with the line buffer's port
+and the census. The east column holds the pixel input under the pixel pins,
+the cost, the L2R aggregation, the winner and the picker, with the chain ports
+on the east and west edges at the height of band 2. A band is entered through
+its east mouth on Metal3, about 2.4 tracks per um of height, so band 1 (about
+260 wires) needs about 140 um and band 2 (about 280 wires) about 150 um at 80%
+use.
+
+The top-logic region has the range table and template along its north edge
+(R0, pins south) and both profile banks along its south edge (MX, pins north).
+The chain end sits at its west side, the APB and test logic at its east edge
+and the stream logic at the south-east corner by its pins.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The limit of 2% static drop at 1.25 times peak power is 1.6% at peak power,
+shared as 1.0% for the top (which carries the whole current along the strip)
+and 0.6% inside a partition. Peak power is all four pairs streaming
+high-texture frames while a set drains. A partition has Metal1 followpins,
+Metal5 straps over its macros that cross their Metal4 supply pins, and
+TopMetal1 straps as its supply pins. The top adds Metal5 and TopMetal1 in the
+top-logic region and channels and TopMetal2 straps along the whole length,
+fed from six taps per rail. Each partition keeps a Metal5 corridor, 20 um
+tall over band 2, for ``clk``, ``rst_n``, ``test_mode`` and ``scan_en``.
+
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+The clock enters on the east edge. The top's tree is balanced to the registers
+inside the partitions, using each partition's latency from its timing view,
+so that the mean arrivals at the top's registers and at every partition's
+registers differ by at most 0.15 ns at every corner. Without that, the pixel
+inputs of ``u_pair0`` and every westward chain hop would miss hold.
