@@ -184,7 +184,8 @@ Result-chain words (40 bits)
    * - [34:28]
      - row
      - row count [34:27] (0 to 128)
-     - fail per macro [34:31]: line buffer, T2B 0, T2B 1, T2B 2
+     - fail per macro, bit 31 + m for macro m (0 line buffer, 1 to 3 T2B 0
+       to 2)
    * - [27:19]
      - disparity q (5 integer, 4 fraction bits)
      - protocol errors [26:19], saturating
@@ -217,7 +218,8 @@ Command-chain words (24 bits)
    * - [15:0]
      - data, for operation 1
 
-Every partition applies every command and forwards it westward the next cycle.
+Every partition applies every command and forwards it westward two cycles
+after it arrives. A BIST command also clears the partition's enable.
 
 .. list-table::
    :header-rows: 1
@@ -367,6 +369,9 @@ registers live in the ``clk`` domain.
 Writes to ``PENALTY``, ``PICK`` and ``CTRL`` enable bits are also sent to
 every partition as command words.
 
+COS, SIN, TY, TZ, RSMIN, RSMAX, GFMIN, GFMAX, Y0 and Z0 are signed 16-bit
+values. LAT is unsigned.
+
 Access rules
 ------------
 
@@ -392,13 +397,14 @@ One packet per closed set, ``m_axis_tlast`` on its last word.
      - Content
    * - 0
      - header: [31:24] 0xA5; [23:16] set number (from 0 after reset, wrapping);
-       [15:12] pair present; [11:8] fit valid (rail 0 vertical, rail 0
-       lateral, rail 1 vertical, rail 1 lateral); [7:0] 0
+       bit 12 + p pair p present; bit 8 rail 0 vertical fit valid, bit 9
+       rail 0 lateral, bit 10 rail 1 vertical, bit 11 rail 1 lateral;
+       [7:0] 0. The set number counts headers sent
    * - 1 + 2(128p + r)
      - point of pair p, row r: [31:16] z; [15:0] y; 0x80008000 when absent
    * - 2 + 2(128p + r)
      - deviation: [31:30] class (0 none or absent, 1 running surface, 2 gauge
-       face); [29] fit invalid; [28:16] 0; [15:0] deviation, 0x8000 when class
+       face); [29] fit invalid, only with class 1 or 2; [28:16] 0; [15:0] deviation, 0x8000 when class
        is 0 or the fit is invalid
    * - 1025 + 2k
      - rail k offsets: [31:16] DZ; [15:0] DY; each 0x8000 when its fit is
@@ -412,7 +418,10 @@ frame's row count, or its point word has ``valid`` = 0.
 
 When BIST starts during a packet, the next word sent is the abort word
 0xDEAD0000 + the number of words already sent in the packet (16 bits), with
-``m_axis_tlast``, and the rest of the packet is not sent.
+``m_axis_tlast``, and the rest of the packet is not sent. A word already
+offered on the stream is completed first and counted. When the packet's last
+word is already offered, the packet completes and no abort word is sent.
+``bist_done`` stays high until the next start.
 
 Where requests meet
 -------------------

@@ -131,7 +131,11 @@ starts at the next ``pix_sof`` after the enable. Disabling in mid-frame cuts
 the frame.
 
 The protocol error count of a frame saturates at 255 and is sent in the frame's
-end-of-profile word.
+end-of-profile word. Errors between the end of a frame and the next
+``pix_sof`` (a 129th row, say) count towards the next frame. A marker that
+ends a short row 127 completes the frame, with the short row counted. A
+``pix_sof`` in mid-row cuts the frame, and the short row sends no word. A
+disable in mid-row cuts the frame without counting the row.
 
 Line buffer (``line_buffer``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -296,7 +300,7 @@ is an arithmetic shift to minus infinity, sat16 limits to -32767 to 32767):
    z = sat16(((SIN[p] * Y + COS[p] * Z) >> 14) + TZ[p])
 
 COS, SIN, TY and TZ are signed 16 bits, RC is 7 bits. One pipelined multiplier
-is shared by the five products. Coordinates are in the calibration's unit,
+is shared by the six products. Coordinates are in the calibration's unit,
 1/32 mm as delivered.
 
 Frame sets and profile banks
@@ -343,8 +347,9 @@ of rail k, after triangulation:
 While the set fills, the residuals are summed per rail and class. When the set
 closes, the vertical offset is DZ = trunc(sum / n) over running-surface points
 and the lateral offset DY = trunc(sum / n) over gauge-face points, with trunc
-towards zero. A fit with fewer than ``MIN_POINTS`` points (default 8) is
-invalid. During the drain, each classified point's deviation is
+towards zero. A fit with fewer than ``MIN_POINTS`` points (default 8), or with none, is
+invalid. Template entries are signed. The deviations use the exact quotient,
+and the offsets word carries it through sat16. During the drain, each classified point's deviation is
 sat16(e - DZ) or sat16(e - DY), and its reserved code 0x8000 when its fit is
 invalid. The wear figures of a rail are the largest of 0 and -deviation over
 its running-surface points (vertical) and over its gauge-face points

@@ -17,7 +17,7 @@ package sgm_pkg;
 
   // cycles from in_valid to out_valid
   localparam int L2R_LATENCY = 1;
-  localparam int T2B_LATENCY = 4;
+  localparam int T2B_LATENCY = 2;
 
   localparam int RESULT_BITS = 40;
   localparam int COMMAND_BITS = 24;

@@ -1,0 +1,52 @@
+include = "signoff/yerres_sgm.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/orfs/results/ihp-sg13g2/yerres_sgm/base/1_synth.v"
+odb = "build/orfs/results/ihp-sg13g2/yerres_sgm/base/6_final.odb"
+gds = "build/orfs/results/ihp-sg13g2/yerres_sgm/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "sgm_pair"
+lef = "build/views/sgm_pair.lef"
+gds = "build/orfs/results/ihp-sg13g2/sgm_pair/base/6_final.gds"
+lib = { slow = "build/views/sgm_pair_slow.lib", typical = "build/views/sgm_pair_typ.lib", fast = "build/views/sgm_pair_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/yerres_sgm/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/yerres_sgm/bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/yerres_sgm/shift.sdc"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func", "bist"]
+reason = "raw resets, each released through a reset synchronizer in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_start"]
+reason = "an outside pin, asynchronous by the specification"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after placement"
