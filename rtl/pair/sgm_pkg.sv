@@ -1,7 +1,7 @@
 package sgm_pkg;
 
   // disparity window, 24 to 32
-  localparam int DISPARITIES = 32;
+  localparam int DISPARITIES = 24;
 
   localparam int COST_BITS = 5;
   localparam int PATH_BITS = 6;
