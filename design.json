@@ -99,7 +99,7 @@
   "flow": {
     "config": "flow/yerres_sgm/config.mk",
     "sdc": [
-      "constraints/yerres_sgm/func.sdc"
+      "constraints/yerres_sgm_func.sdc"
     ]
   },
   "goal": {

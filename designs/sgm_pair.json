@@ -82,7 +82,7 @@
   "flow": {
     "config": "flow/sgm_pair/config.mk",
     "sdc": [
-      "constraints/sgm_pair/func.sdc"
+      "constraints/sgm_pair_func.sdc"
     ]
   },
   "goal": {

@@ -445,6 +445,14 @@ top-logic region and channels and TopMetal2 straps along the whole length,
 fed from six taps per rail. Each partition keeps a Metal5 corridor, 20 um
 tall over band 2, for ``clk``, ``rst_n``, ``test_mode`` and ``scan_en``.
 
+Fill
+~~~~
+
+The top owns the fill. The unfilled partition layout is merged into the top,
+and the whole die is filled once after top routing, so that no fill of a
+partition sits under the top's TopMetal2 straps or in the Metal5 corridor. A
+separately filled copy of the partition serves only its own density check.
+
 Clock distribution
 ~~~~~~~~~~~~~~~~~~
 

@@ -103,7 +103,10 @@ class PairInput:
                 if self.row_in_progress():
                     self.frame.bad[self.row] = True
                     self.count_error()
-                self.close_frame(cycle, True)
+                    if self.row == ROWS - 1:
+                        self.end_row(cycle)
+                if self.frame is not None:
+                    self.close_frame(cycle, True)
             self.started = True
             self.frame = Frame(cycle)
             self.row = 0

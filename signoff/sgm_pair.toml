@@ -2,24 +2,31 @@ include = "signoff/sgm_pair.limits.toml"
 design = "designs/sgm_pair.json"
 
 [files]
-synth = "build/orfs/results/ihp-sg13g2/sgm_pair/base/1_synth.v"
-odb = "build/orfs/results/ihp-sg13g2/sgm_pair/base/6_final.odb"
-gds = "build/orfs/results/ihp-sg13g2/sgm_pair/base/6_final.gds"
+synth = "build/sgm_pair/results/ihp-sg13g2/sgm_pair/base/1_2_yosys.v"
+odb = "build/sgm_pair/results/ihp-sg13g2/sgm_pair/base/6_final.odb"
+gds = "build/sgm_pair/results/ihp-sg13g2/sgm_pair/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# the top's macros, for the bench that tests the partition where it stands
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
 [[mode]]
 name = "func"
-sdc = ["constraints/sgm_pair/func.sdc"]
+sdc = ["constraints/sgm_pair_func.sdc"]
 
 [[mode]]
 name = "bist"
-sdc = ["constraints/sgm_pair/bist.sdc"]
+sdc = ["constraints/sgm_pair_bist.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/sgm_pair/shift.sdc"]
+sdc = ["constraints/sgm_pair_shift.sdc"]
 
 [[crossing]]
 scheme = "reset"
@@ -32,3 +39,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement"
+
+# partition bench: configurations, pixel rules, bist and resets at the partition's own ports
+[[extra_bench]]
+top = "sgm_pair_tb"
+files = ["tests/pair/sgm_pair_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=config", "+test=protocol", "+test=bist", "+test=reset"]

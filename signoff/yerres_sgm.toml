@@ -3,9 +3,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/orfs/results/ihp-sg13g2/yerres_sgm/base/1_synth.v"
-odb = "build/orfs/results/ihp-sg13g2/yerres_sgm/base/6_final.odb"
-gds = "build/orfs/results/ihp-sg13g2/yerres_sgm/base/6_final.gds"
+synth = "build/yerres_sgm/results/ihp-sg13g2/yerres_sgm/base/1_2_yosys.v"
+odb = "build/yerres_sgm/results/ihp-sg13g2/yerres_sgm/base/6_final.odb"
+gds = "build/yerres_sgm/results/ihp-sg13g2/yerres_sgm/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -19,20 +19,20 @@ name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 [[macro]]
 name = "sgm_pair"
 lef = "build/views/sgm_pair.lef"
-gds = "build/orfs/results/ihp-sg13g2/sgm_pair/base/6_final.gds"
+gds = "build/sgm_pair/results/ihp-sg13g2/sgm_pair/base/6_final.gds"
 lib = { slow = "build/views/sgm_pair_slow.lib", typical = "build/views/sgm_pair_typ.lib", fast = "build/views/sgm_pair_fast.lib" }
 
 [[mode]]
 name = "func"
-sdc = ["constraints/yerres_sgm/func.sdc"]
+sdc = ["constraints/yerres_sgm_func.sdc"]
 
 [[mode]]
 name = "bist"
-sdc = ["constraints/yerres_sgm/bist.sdc"]
+sdc = ["constraints/yerres_sgm_bist.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/yerres_sgm/shift.sdc"]
+sdc = ["constraints/yerres_sgm_shift.sdc"]
 
 [[crossing]]
 scheme = "reset"

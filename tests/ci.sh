@@ -36,8 +36,8 @@ step "unit benches" bash tests/unit/run_all.sh
 step "sgm_pair function" signoff_step build/ci/sgm_pair_function signoff/sgm_pair.toml --only lock,design,bench,mutants
 step "yerres_sgm function" signoff_step build/ci/yerres_sgm_function signoff/yerres_sgm.toml --only lock,design,bench,mutants
 step "sgm_pair flow to global placement" bash scripts/ci_flow.sh
-step "sgm_pair early" signoff_step build/ci/sgm_pair_early signoff/sgm_pair.toml --early build/orfs/results/ihp-sg13g2/sgm_pair/base/3_3_place_gp.odb
-step "yerres_sgm early" signoff_step build/ci/yerres_sgm_early signoff/yerres_sgm.toml --early build/orfs/results/ihp-sg13g2/yerres_sgm/base/1_synth.v
+step "sgm_pair early" signoff_step build/ci/sgm_pair_early signoff/sgm_pair.toml --early build/ci/sgm_pair/results/ihp-sg13g2/sgm_pair/base/3_3_place_gp.odb
+step "yerres_sgm early" signoff_step build/ci/yerres_sgm_early signoff/yerres_sgm.toml --early build/yerres_sgm/results/ihp-sg13g2/yerres_sgm/base/1_2_yosys.v
 step "floorplan and scan targets" python3 scripts/check_floorplan.py
 
 echo

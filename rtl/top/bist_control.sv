@@ -91,7 +91,11 @@ module bist_control (
         end
         if (pair_result_valid && !pair_received[pair_result_pair]) begin
           pair_received[pair_result_pair] <= 1'b1;
-          fail[4 + 4 * pair_result_pair +: 4] <= pair_result_fail;
+          for (int p = 0; p < 4; p++) begin
+            if (pair_result_pair == 2'(p)) begin
+              fail[4 + 4 * p +: 4] <= pair_result_fail;
+            end
+          end
         end
         if (top_received && pair_received == 4'hF && !engine_busy) begin
           running <= 1'b0;

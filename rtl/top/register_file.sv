@@ -191,20 +191,24 @@ module register_file (
           default: ;
         endcase
       end
-      if (write_access && select_calibration) begin
-        case (field)
-          2'd0: cal_a[32 * calibration_pair +: 32] <= {access_write_data[31:16], 9'd0, access_write_data[6:0]};
-          2'd1: cal_b[32 * calibration_pair +: 32] <= access_write_data;
-          default: cal_c[32 * calibration_pair +: 32] <= access_write_data;
-        endcase
+      for (int p = 0; p < 4; p++) begin
+        if (write_access && select_calibration && calibration_pair == 2'(p)) begin
+          case (field)
+            2'd0: cal_a[32 * p +: 32] <= {access_write_data[31:16], 9'd0, access_write_data[6:0]};
+            2'd1: cal_b[32 * p +: 32] <= access_write_data;
+            default: cal_c[32 * p +: 32] <= access_write_data;
+          endcase
+        end
       end
-      if (write_access && select_rail) begin
-        case (field)
-          2'd0: rail_rs[32 * rail +: 32] <= access_write_data;
-          2'd1: rail_gf[32 * rail +: 32] <= access_write_data;
-          2'd2: rail_org[32 * rail +: 32] <= access_write_data;
-          default: rail_shift[4 * rail +: 4] <= access_write_data[3:0];
-        endcase
+      for (int k = 0; k < 2; k++) begin
+        if (write_access && select_rail && rail == 1'(k)) begin
+          case (field)
+            2'd0: rail_rs[32 * k +: 32] <= access_write_data;
+            2'd1: rail_gf[32 * k +: 32] <= access_write_data;
+            2'd2: rail_org[32 * k +: 32] <= access_write_data;
+            default: rail_shift[4 * k +: 4] <= access_write_data[3:0];
+          endcase
+        end
       end
     end
   end

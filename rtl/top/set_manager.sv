@@ -170,11 +170,13 @@ module set_manager (
       drop_count <= 32'd0;
       proto_count <= 32'd0;
     end else begin
-      if (start_drop && drop_old != 8'hFF) begin
-        drop_count[8*start_pair +: 8] <= drop_old + 8'd1;
-      end
-      if (end_valid) begin
-        proto_count[8*end_pair +: 8] <= proto_sum[8] ? 8'hFF : proto_sum[7:0];
+      for (int p = 0; p < 4; p++) begin
+        if (start_drop && start_pair == 2'(p) && drop_old != 8'hFF) begin
+          drop_count[8*p +: 8] <= drop_old + 8'd1;
+        end
+        if (end_valid && end_pair == 2'(p)) begin
+          proto_count[8*p +: 8] <= proto_sum[8] ? 8'hFF : proto_sum[7:0];
+        end
       end
     end
   end
