@@ -1,0 +1,141 @@
+FLOW_HOME ?= /opt/orfs/flow
+BUILD := $(CURDIR)/build
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
+OPENROAD ?= openroad
+
+.DEFAULT_GOAL := all
+.PHONY: all pair top pair-synth pair-floorplan pair-place pair-cts pair-abstract \
+        top-synth top-floorplan top-place pair-report top-report ci clean FORCE
+
+all: top-place
+
+# A stage is redone when the content of its inputs changes. Each stage's
+# hash covers its own inputs and the hash of the stage before it, and the
+# file is rewritten only when the hash changes, so make's dates follow the
+# content.
+define hash
+	@mkdir -p $(@D)
+	@cat $(sort $(1)) $(2) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# sgm_pair
+pair_work := $(BUILD)/sgm_pair
+pair_stamps := $(pair_work)/stamps
+pair_orfs := $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/sgm_pair/config.mk WORK_HOME=$(pair_work)
+pair_results := $(pair_work)/results/ihp-sg13g2/sgm_pair/base
+
+pair_synth_inputs := $(wildcard rtl/pair/*.sv rtl/common/*.sv) constraints/sgm_pair.sdc \
+  flow/synth.tcl flow/common.mk flow/sgm_pair/config.mk
+pair_floorplan_inputs := flow/floorplan.py flow/pre_floorplan.tcl flow/post_floorplan.tcl \
+  flow/make_tracks.tcl flow/tapcell.tcl flow/sgm_pair/pdn.tcl flow/sgm_pair/fastroute.tcl
+pair_place_inputs := flow/pins.tcl
+pair_cts_inputs := flow/post_cts.tcl
+pair_abstract_inputs := flow/abstract.tcl flow/abstract_lef.py
+
+$(pair_stamps)/synth.hash: FORCE
+	$(call hash,$(pair_synth_inputs))
+$(pair_stamps)/floorplan.hash: $(pair_stamps)/synth.hash FORCE
+	$(call hash,$(pair_floorplan_inputs),$<)
+$(pair_stamps)/place.hash: $(pair_stamps)/floorplan.hash FORCE
+	$(call hash,$(pair_place_inputs),$<)
+$(pair_stamps)/cts.hash: $(pair_stamps)/place.hash FORCE
+	$(call hash,$(pair_cts_inputs),$<)
+$(pair_stamps)/abstract.hash: $(pair_stamps)/place.hash FORCE
+	$(call hash,$(pair_abstract_inputs),$<)
+
+$(pair_stamps)/synth.done: $(pair_stamps)/synth.hash
+	$(pair_orfs) clean_synth
+	$(pair_orfs) do-yosys-canonicalize do-yosys do-1_synth
+	cp $< $@
+
+$(pair_stamps)/floorplan.done: $(pair_stamps)/floorplan.hash $(pair_stamps)/synth.done
+	$(pair_orfs) do-floorplan
+	cp $< $@
+
+$(pair_stamps)/place.done: $(pair_stamps)/place.hash $(pair_stamps)/floorplan.done
+	$(pair_orfs) do-place
+	cp $< $@
+
+$(pair_stamps)/cts.done: $(pair_stamps)/cts.hash $(pair_stamps)/place.done
+	$(pair_orfs) do-cts
+	cp $< $@
+
+# The top starts from the placed partition. Each corner's timing view is
+# written in a session of its own, so that the fast view keeps the fast
+# clock-to-output.
+pair_abstract := $(pair_work)/abstract
+$(pair_stamps)/abstract.done: $(pair_stamps)/abstract.hash $(pair_stamps)/place.done
+	mkdir -p $(pair_abstract)
+	for corner in slow fast typ; do \
+	  ABSTRACT_CORNER=$$corner ABSTRACT_DESIGN=sgm_pair ABSTRACT_ODB=$(pair_results)/3_place.odb \
+	  ABSTRACT_OUT=$(pair_abstract) YERRES_SDC=$(CURDIR)/constraints/sgm_pair.sdc \
+	  SRAM_MACROS=RM_IHPSG13_1P_256x64_c2_bm_bist \
+	  $(OPENROAD) -exit -no_init -threads 8 flow/abstract.tcl > $(pair_abstract)/abstract_$$corner.log 2>&1 \
+	  || exit 1; \
+	done
+	python3 flow/abstract_lef.py $(pair_abstract)/sgm_pair_shapes.lef $(pair_abstract)/sgm_pair.lef
+	cp $< $@
+
+pair-synth: $(pair_stamps)/synth.done
+pair-floorplan: $(pair_stamps)/floorplan.done
+pair-place: $(pair_stamps)/place.done
+pair-cts: $(pair_stamps)/cts.done
+pair-abstract: $(pair_stamps)/abstract.done
+pair: pair-place
+
+pair-report: $(pair_stamps)/place.done
+	DESIGN_NAME=sgm_pair PLACED_ODB=$(pair_results)/3_place.odb YERRES_SDC=$(CURDIR)/constraints/sgm_pair.sdc \
+	  SRAM_MACROS=RM_IHPSG13_1P_256x64_c2_bm_bist FASTROUTE_TCL=$(CURDIR)/flow/sgm_pair/fastroute.tcl \
+	  $(OPENROAD) -exit -no_init -threads 8 scripts/placed_report.tcl 2>&1 | tee $(pair_work)/placed_report.txt
+
+# yerres_sgm
+top_work := $(BUILD)/yerres_sgm
+top_stamps := $(top_work)/stamps
+top_orfs := $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/yerres_sgm/config.mk WORK_HOME=$(top_work) \
+  PARTITION_VIEWS=$(pair_abstract)
+top_results := $(top_work)/results/ihp-sg13g2/yerres_sgm/base
+
+top_synth_inputs := $(filter-out rtl/pair/sgm_pair.sv,$(wildcard rtl/top/*.sv rtl/pair/*.sv rtl/common/*.sv)) constraints/yerres_sgm.sdc \
+  flow/synth.tcl flow/common.mk flow/yerres_sgm/config.mk
+top_floorplan_inputs := flow/floorplan.py flow/pre_floorplan.tcl flow/post_floorplan.tcl \
+  flow/make_tracks.tcl flow/tapcell.tcl flow/yerres_sgm/pdn.tcl flow/yerres_sgm/post_pdn.tcl \
+  flow/yerres_sgm/fastroute.tcl
+top_place_inputs := flow/pins.tcl flow/yerres_sgm/post_global_place.tcl
+
+$(top_stamps)/synth.hash: $(pair_stamps)/abstract.hash FORCE
+	$(call hash,$(top_synth_inputs),$<)
+$(top_stamps)/floorplan.hash: $(top_stamps)/synth.hash FORCE
+	$(call hash,$(top_floorplan_inputs),$<)
+$(top_stamps)/place.hash: $(top_stamps)/floorplan.hash FORCE
+	$(call hash,$(top_place_inputs),$<)
+
+$(top_stamps)/synth.done: $(top_stamps)/synth.hash $(pair_stamps)/abstract.done
+	$(top_orfs) clean_synth
+	$(top_orfs) do-yosys-canonicalize do-yosys do-1_synth
+	cp $< $@
+
+$(top_stamps)/floorplan.done: $(top_stamps)/floorplan.hash $(top_stamps)/synth.done
+	$(top_orfs) do-floorplan
+	cp $< $@
+
+$(top_stamps)/place.done: $(top_stamps)/place.hash $(top_stamps)/floorplan.done
+	$(top_orfs) do-place
+	cp $< $@
+
+top-synth: $(top_stamps)/synth.done
+top-floorplan: $(top_stamps)/floorplan.done
+top-place: $(top_stamps)/place.done
+top: top-place
+
+top-report: $(top_stamps)/place.done
+	DESIGN_NAME=yerres_sgm PLACED_ODB=$(top_results)/3_place.odb YERRES_SDC=$(CURDIR)/constraints/yerres_sgm.sdc \
+	  SRAM_MACROS="RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist" \
+	  PARTITION_VIEWS=$(pair_abstract) FASTROUTE_TCL=$(CURDIR)/flow/yerres_sgm/fastroute.tcl \
+	  $(OPENROAD) -exit -no_init -threads 8 scripts/placed_report.tcl 2>&1 | tee $(top_work)/placed_report.txt
+
+ci:
+	scripts/ci_flow.sh
+
+clean:
+	rm -rf $(pair_work) $(top_work)

@@ -1,0 +1,1 @@
+source $::env(FLOORPLAN_OUT)/pins.tcl

@@ -1,0 +1,49 @@
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export FLOW_DIR = $(PROJECT_DIR)/flow
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = yerres_sgm
+export DESIGN_NICKNAME = yerres_sgm
+export NUM_CORES = 8
+
+# sources
+# sgm_pair comes from its timing view, as the hardened partition, so its
+# own module is left out. The top's BIST engines share mbist_march with it.
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/pair/sgm_pkg.sv \
+                       $(filter-out %/sgm_pkg.sv %/sgm_pair.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/pair/*.sv))) \
+                       $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv)) \
+                       $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv))
+export SDC_FILE = $(PROJECT_DIR)/constraints/yerres_sgm.sdc
+export YERRES_SDC = $(SDC_FILE)
+
+# partition views, written from the placed partition
+PARTITION_VIEWS ?= $(PROJECT_DIR)/build/sgm_pair/abstract
+export PARTITION_LEF = $(PARTITION_VIEWS)/sgm_pair.lef
+
+# macros, SRAM views from the kit's SRAM library
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef) $(PARTITION_LEF)
+export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) \
+                              $(PARTITION_VIEWS)/sgm_pair_slow.lib
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib) \
+                              $(PARTITION_VIEWS)/sgm_pair_fast.lib
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib) \
+                             $(PARTITION_VIEWS)/sgm_pair_typ.lib
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+
+include $(FLOW_DIR)/common.mk
+
+# The partition's own macro is read in synthesis only, so that its wrapper
+# elaborates beside the black box.
+export LIB_FILES = $(SLOW_LIB_FILES) $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+
+# floorplan
+export FLOORPLAN_LEVEL = top
+export MAX_ROUTING_LAYER = Metal5
+export PDN_TCL = $(FLOW_DIR)/yerres_sgm/pdn.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/yerres_sgm/fastroute.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/yerres_sgm/post_pdn.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/yerres_sgm/post_global_place.tcl

@@ -1,0 +1,46 @@
+# supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# keep the top's TopMetal1 off the partitions
+# Each partition's TopMetal1 straps are its supply pins, so the top's own
+# straps on that layer stay in the channels and the top-logic region. The
+# obstructions only steer pdngen, and post_pdn.tcl removes them. Obstructing
+# Metal5 as well left pdngen running for over half an hour.
+set block [ord::get_db_block]
+set ::partition_steering {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sgm_pair"} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend ::partition_steering [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer TopMetal1] \
+    [expr {[$box xMin] - [ord::microns_to_dbu 2.0]}] [$box yMin] \
+    [expr {[$box xMax] + [ord::microns_to_dbu 2.0]}] [$box yMax]]
+}
+
+# cell rows, channels and the top-logic region
+# TopMetal2 straps run the whole length and are the supply pins. TopMetal1
+# straps at a 30 um pitch put both nets into every 40 um channel.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 3.0 -pitch 30.0 -offset 5.0
+add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 60.0 -offset 20.0
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# SRAMs
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} \
+  -voltage_domains CORE -grid_over_boundary
+add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 20.0 -offset 5.0
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+# partitions, joined at their TopMetal1 supply pins
+define_pdn_grid -name partition -macro -cells sgm_pair -voltage_domains CORE -grid_over_boundary
+add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}

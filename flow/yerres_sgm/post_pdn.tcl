@@ -1,0 +1,3 @@
+foreach obstruction $::partition_steering {
+  odb::dbObstruction_destroy $obstruction
+}
