@@ -16,6 +16,26 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 
+# port budgets of the partition, as shares of the clock period: pixel inputs
+# leave the top 55% for its 3.5 ns outside delay and the wire to the pins,
+# chain ports split a hop between neighbours
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["pix_*"]
+input_pct = [0, 45]
+
+[[timing.port]]
+name = ["cmd_in_*", "res_in_*", "pair_id*", "scan_in*"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = ["cmd_out_*", "res_out_*", "scan_out*"]
+output_pct = [0, 50]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sgm_pair_func.sdc"]

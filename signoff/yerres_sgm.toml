@@ -22,6 +22,38 @@ lef = "build/views/sgm_pair.lef"
 gds = "build/sgm_pair/results/ihp-sg13g2/sgm_pair/base/6_final.gds"
 lib = { slow = "build/views/sgm_pair_slow.lib", typical = "build/views/sgm_pair_typ.lib", fast = "build/views/sgm_pair_fast.lib" }
 
+# ports beyond the specification's budgets: drivers and loads everywhere,
+# the same budgets in the test modes, scan and BIST status at half a period
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "pix*"
+modes = ["bist", "shift"]
+input_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["bist", "shift"]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 3.9]
+
+[[timing.port]]
+name = ["paddr*", "psel", "penable", "pwrite", "pwdata*", "prdata*", "pready", "pslverr"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = ["scan_out*", "bist_done", "bist_pass"]
+output_pct = [0, 50]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/yerres_sgm_func.sdc"]
