@@ -1,0 +1,67 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner
+(1.08 V, 125 C) with 5% derates and 0.26 ns setup uncertainty; before the
+clock tree it uses ideal clocks and placement parasitics, so it is an
+estimate. Area is standard-cell area; the SRAM macros add 372,722 um2 per
+partition and 284,470 um2 at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - `pair-synth-d32 <pair-synth-d32.rst>`_
+     - sgm_pair
+     - 049d03e
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 46,550
+     - 651,000
+   * - `pair-place-d24 <pair-place-d24.rst>`_
+     - sgm_pair
+     - 6f8db37
+     - detailed placement
+     - 0.00 (worst +0.82)
+     - 0.00
+     - -0.69 (no tree)
+     - 0
+     - 
+     - 36,224
+     - 563,429
+   * - `top-place-1 <top-place.rst>`_
+     - yerres_sgm
+     - 6f8db37
+     - detailed placement
+     - -0.90 (flow SDC)
+     - -10.29
+     - -0.53 (no tree)
+     - 23,680
+     - 
+     - 21,391
+     - 374,915
+   * - `top-place-2 <top-place.rst>`_
+     - yerres_sgm
+     - 6f8db37
+     - detailed placement
+     - 0.00 func, -1.23 flow SDC
+     - -72.41 flow SDC
+     - -0.52 (no tree)
+     - 0
+     - 
+     - 21,137
+     - 372,629
