@@ -37,8 +37,21 @@ step "sgm_pair function" signoff_step build/ci/sgm_pair_function signoff/sgm_pai
 step "yerres_sgm function" signoff_step build/ci/yerres_sgm_function signoff/yerres_sgm.toml --only lock,design,bench,mutants
 step "sgm_pair flow to global placement" bash scripts/ci_flow.sh
 step "sgm_pair early" signoff_step build/ci/sgm_pair_early signoff/sgm_pair.toml --early build/ci/sgm_pair/results/ihp-sg13g2/sgm_pair/base/3_3_place_gp.odb
+step "yerres_sgm synthesis" make --no-print-directory top-synth
 step "yerres_sgm early" signoff_step build/ci/yerres_sgm_early signoff/yerres_sgm.toml --early build/yerres_sgm/results/ihp-sg13g2/yerres_sgm/base/1_2_yosys.v
-step "floorplan and scan targets" python3 scripts/check_floorplan.py
+legalize_ci_placement() {
+  make --no-print-directory -f "${FLOW_HOME:-/opt/orfs/flow}/Makefile" \
+    DESIGN_CONFIG="$PWD/flow/sgm_pair/config.mk" WORK_HOME="$PWD/build/ci/sgm_pair" \
+    3_5_place_dp > build/ci/sgm_pair_dp.log 2>&1 || { tail -20 build/ci/sgm_pair_dp.log; return 1; }
+}
+
+check_targets() {
+  PLACED_ODB=build/ci/sgm_pair/results/ihp-sg13g2/sgm_pair/base/3_5_place_dp.odb \
+    openroad -exit -no_init -threads 4 scripts/check_targets.tcl
+}
+
+step "sgm_pair detailed placement" legalize_ci_placement
+step "floorplan and scan targets" check_targets
 
 echo
 for name in "${failures[@]}"; do
