@@ -385,28 +385,70 @@ Sizes
 
 Utilization is standard-cell area plus macro area over the core area, as the
 floorplan counts it. The targets bind the placed design with scan, before the
-clock tree, fill, decap and spares. The figures below are the plan's
-estimates; the measured ones are in the README.
+clock tree, fill, decap and spares; the final figure is reported beside it.
+The plan assumed 17,000 cells per partition. The first synthesis at 32
+disparities gave 46,550, so ``DISPARITIES`` is 24 and the outline follows the
+synthesized netlist.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Estimate
+     - Plan
+     - Synthesized and placed
    * - 256x64 macro
-     - 784.48 x 118.78 um, 93,181 um2, pins on one long edge
-   * - 512x32 macro
-     - 416.64 x 191.34 um, 79,720 um2
-   * - 512x16 macro
-     - 236.80 x 191.34 um, 45,309 um2
+     - 784.48 x 118.78 um, 93,181 um2
+     - same, pins on one long edge
+   * - 512x32 and 512x16 macros
+     - 79,720 and 45,309 um2
+     - same
    * - partition cells
      - 17,000, about 340,000 um2
+     - 36,341 (about 7,600 buffers), 563,429 um2 placed with scan
    * - partition core at 54%
-     - (340,000 + 372,722) / 0.54 = 1.32 mm2
+     - 1.32 mm2
+     - (563,429 + 372,722) / 0.54 = 1.73 mm2, 1610.40 x 1077.30 um
    * - top cells
      - 13,000, about 222,000 um2
+     - 16,351, 372,629 um2 placed
    * - top-logic region at 52%
-     - (222,000 + 284,470) / 0.52 = 0.97 mm2
+     - 0.97 mm2
+     - (372,629 + 284,470) / 0.52 = 1.26 mm2, 1164.96 x 1084.86 um
+   * - die
+     - about 6.9 x 0.98 mm
+     - 7865.44 x 1099.98 um (7.15:1), partitions on a 1660.32 um pitch
+
+The strip's height is set by the 7:1 aspect over the whole die, so the
+partition is 1084.86 um tall and its bands (287 and 311 um) are well above
+the heights that their mouths need (140 and 150 um, below).
+
+Margins
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Margin
+     - Derivation
+   * - SRAM read
+     - 5.22 ns clock to output at slow, into a capture register with no logic
+       in front, leaves about 3 ns of the 8.68 ns period after setup,
+       uncertainty and derate
+   * - L2R loop
+     - two register stages per slot, each a full period
+   * - SRAM input hold
+     - up to 1.05 ns at slow against about 0.3 ns of flop clock-to-output:
+       about 72 driven inputs per macro need two delay cells each, about 580
+       cells and 6,000 um2 per partition (1% of its cell area)
+   * - clock arrival
+     - partitions' and top's mean register arrivals within 0.15 ns at every
+       corner, so the westward hops and ``u_pair0``'s pixel inputs hold
+   * - IR drop
+     - 1.6% at peak power, 1.0% for the top and 0.6% in a partition
+   * - frame sets
+     - W = 60,000 leaves 6,556 cycles at the minimum frame period for the
+       last rows, the fit (about 110 cycles) and the drain (about 1,700
+       cycles at full stream rate)
 
 Floorplan
 ~~~~~~~~~
