@@ -103,6 +103,10 @@ if {$mode eq "flow"} {
   set test_inputs [get_ports {test_mode scan_en}]
   set_input_delay {*}$core_outside -max [expr {0.3 * $clk_period}] $test_inputs
   set_input_delay {*}$core_outside -min 0.0 $test_inputs
+  # the pins change only in shift, which signoff times at 40 ns; across the
+  # 7.9 mm strip they cannot meet the 8.68 ns period, so the flow repairs
+  # their hold alone
+  set_false_path -setup -from $test_inputs
 }
 
 # access handshake between pclk and clk
