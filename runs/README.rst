@@ -65,3 +65,14 @@ partition and 284,470 um2 at the top.
      - 
      - 21,137
      - 372,629
+   * - `top-place-2, retimed <top-place.rst>`_
+     - yerres_sgm
+     - 1b0c6f2
+     - detailed placement
+     - 0.00
+     - 0.00
+     - -0.52 (no tree)
+     - 0
+     - 
+     - 21,137
+     - 372,629

@@ -45,3 +45,19 @@ is 1164.96 x 1084.86 um at 52% utilization.
 Open: the top's power grid has no Metal5 straps in the channels or the
 top-logic region (pdngen ran for over 35 minutes with straps kept off the
 partitions), and no IR drop has been computed.
+
+Retimed
+-------
+
+The flow's constraints now leave out setup on paths from ``test_mode`` and
+``scan_en`` (they change only in shift, timed at 40 ns in its own mode), and
+keep their hold. The same placed database, timed again:
+
+.. code-block:: text
+
+   wns max 0.00
+   tns max 0.00
+   worst slack min -0.52
+
+Hold before the clock tree is still -0.52 ns at the template macro's
+``A_DIN`` pins.
