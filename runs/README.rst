@@ -67,7 +67,7 @@ partition and 284,470 um2 at the top.
      - 372,629
    * - `top-place-2, retimed <top-place.rst>`_
      - yerres_sgm
-     - 1b0c6f2
+     - 46bd81c
      - detailed placement
      - 0.00
      - 0.00
