@@ -33,6 +33,8 @@ mkdir -p build/ci
 
 step "model tests" python3 -m pytest -q tests/model
 step "unit benches" bash tests/unit/run_all.sh
+step "four-state reset check" bash tests/checks/reset_xcheck.sh
+step "BIST fault injection" bash tests/checks/bist_faults.sh
 step "sgm_pair function" signoff_step build/ci/sgm_pair_function signoff/sgm_pair.toml --only lock,design,bench,mutants
 step "yerres_sgm function" signoff_step build/ci/yerres_sgm_function signoff/yerres_sgm.toml --only lock,design,bench,mutants
 step "sgm_pair flow to global placement" bash scripts/ci_flow.sh
