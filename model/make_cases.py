@@ -115,12 +115,14 @@ def hash32(value):
     return h
 
 
-def images(pair, frame, gap_rows=()):
+# edge rows move the stripe to columns 4 to 19, where the cost window still reaches past column 0
+def images(pair, frame, gap_rows=(), edge_rows=()):
     seed = 16 * pair + frame
     y = np.arange(ROWS)[:, None]
     u = np.arange(2 * COLUMNS)[None, :]
     truth = 4 + (7 * y + 3 * seed) % 16
     stripe_column = 40 + (3 * y + 11 * seed) % 170
+    stripe_column[list(edge_rows)] = 4 + y[list(edge_rows)] % 16
     stripe = np.where(u == stripe_column, 120, np.where(np.abs(u - stripe_column) == 1, 60, 0))
     stripe[list(gap_rows)] = 0
     key = (seed << 20) ^ (y << 10) ^ u
@@ -142,6 +144,7 @@ class FrameStimulus:
     line_columns: dict = field(default_factory=dict)
     start_of_frame: bool = True
     gap_rows: tuple = ()
+    edge_rows: tuple = ()
 
 
 @dataclass
@@ -157,7 +160,7 @@ class Run:
 def pair_events(pair, stimuli, extra):
     cycles, starts, lines, lefts, rights = [], [], [], [], []
     for stimulus in stimuli:
-        left, right = images(pair, stimulus.index, stimulus.gap_rows)
+        left, right = images(pair, stimulus.index, stimulus.gap_rows, stimulus.edge_rows)
         for line in range(stimulus.lines):
             columns = stimulus.line_columns.get(line, COLUMNS)
             first = stimulus.start + stimulus.line_period * line
@@ -290,7 +293,8 @@ def write_expected(path, words):
 #   skew      0 to 2, set n holds frame n of every pair
 #   late      0 (0:0)  1 (0:1 1:0 2:0 3:0)  2 (0:2 1:1 2:1 3:1)  3 (1:2 2:2 3:2)
 #   missing   0 (frames 0)  1 (1:1 3:1, rail 0 lateral fit invalid)  2 (frames 2)
-#   gap       0 to 2, set n holds frame n; pair 1 rows 60 to 69 of set 2 absent
+#   gap       0 to 2, set n holds frame n; pair 1 rows 60 to 69 of set 2 absent,
+#             pair 2 rows 20 to 39 of set 1 with the stripe near column 0
 #   protocol  0 (frames 0, pair 3 cut after 123 rows)  1  2
 #   busy      0  1  2 (frames 2 cut after 62 rows)
 #   bist      0 (aborted after 401 words, the last one offered when BIST starts)
@@ -311,7 +315,8 @@ def runs():
 
     table.append(Run("smoke", aligned(2), 1.0))
     table.append(Run("workload", aligned(4), 0.75))
-    table.append(Run("skew", aligned(3, (0, 22185, 44370, 0)), 1.0))
+    # pairs 1 and 3 on odd cycles
+    table.append(Run("skew", aligned(3, (0, 22185, 44370, 1)), 1.0))
     table.append(Run("late", aligned(3, (0, 66456, 66356, 66256)), 0.5))
 
     missing = aligned(3)
@@ -321,6 +326,7 @@ def runs():
 
     gap = aligned(3)
     gap[1][2].gap_rows = tuple(range(60, 70))
+    gap[2][1].edge_rows = tuple(range(20, 40))
     table.append(Run("gap", gap, 1.0))
 
     protocol = aligned(3)

@@ -29,11 +29,12 @@ SYNC_CYCLES = 2
 
 
 # images: the seed replaces 16 * pair + frame of the top-level cases
+# seeds from 100 on move the true disparity up by 4, so that it reaches the top lanes
 
 def images(seed):
     y = np.arange(ROWS)[:, None]
     u = np.arange(2 * COLUMNS)[None, :]
-    truth = 4 + (7 * y + 3 * seed) % 16
+    truth = 4 + (7 * y + 3 * seed) % 16 + (4 if seed >= 100 else 0)
     stripe_column = 40 + (3 * y + 11 * seed) % 170
     stripe = np.where(u == stripe_column, 120, np.where(np.abs(u - stripe_column) == 1, 60, 0))
     key = (seed << 20) ^ (y << 10) ^ u
@@ -91,10 +92,11 @@ class Schedule:
 # runs
 #
 #   name      pair  seeds           own words
-#   config    1     5 6 21 37 38 39 40  6, 21, 37, 38, 39 and 40 complete, each with its own p1, p2, u and t;
-#                                   5 ignored
-#   protocol  2     50 51 57 52 53 54 55 56
-#                                   57 cut between rows (errors 255), 52 cut by a sof in row 70 (errors 4),
+#   config    1     5 6 21 37 38 39 40 41 100
+#                                   6 to 100 complete, each with its own p1, p2, u and t; 5 ignored
+#   protocol  2     50 51 57 58 52 53 54 55 56
+#                                   57 cut between rows (errors 255), 58 cut between rows (errors 1),
+#                                   52 cut by a sof in row 70 (errors 4),
 #                                   53 and 54 complete with a short row 127 (errors 1), 55 cut by a disable
 #                                   in row 50 (errors 8, the 129th row of 54), 56 clean; 50 and 51 ignored
 #   bist      3     70 71 72 73     70 cut by bist in row 40, bist result, 71 clean, 72 cut by a disable in
@@ -124,7 +126,9 @@ def config_run():
                 (63, 0, 16, 183, 37, LINE_CYCLES, FRAME_CYCLES + 2000),
                 (40, 63, 8, 150, 38, LINE_CYCLES, FRAME_CYCLES + 1999),
                 (17, 33, 72, 0, 39, LINE_CYCLES, FRAME_CYCLES + 2000),
-                (1, 62, 5, 200, 40, LINE_CYCLES, FRAME_CYCLES)]
+                (1, 62, 5, 200, 40, LINE_CYCLES, FRAME_CYCLES + 2000),
+                (2, 4, 6, 150, 41, LINE_CYCLES, FRAME_CYCLES + 2000),
+                (5, 30, 10, 120, 100, LINE_CYCLES, FRAME_CYCLES)]
     for p1, p2, uniqueness, threshold, seed, period, length in settings:
         run.write(start - 1000, REG_P1, p1)
         run.write(start - 999, REG_P2, p2)
@@ -149,8 +153,12 @@ def protocol_run():
     run.frame(13501, 57, lines=12)
     run.line(5, 512, 1)
 
+    # a frame cut between rows with one error
+    run.frame(20001, 58, lines=6)
+    run.extra(20001 + 2 * LINE_CYCLES + 101, False, False)
+
     # back-to-back pair, 257th pair, short line, sof in mid-row 70
-    start = 20001
+    start = 26001
     run.frame(start, 52)
     run.line(20, 257)
     run.line(30, 200)

@@ -411,6 +411,11 @@ module yerres_sgm_tb;
     return run == RUN_GAP && pair == 1 && frame == 2 && y >= 60 && y <= 69;
   endfunction
 
+  // stripe near column 0, inside the reach of the cost window
+  function automatic bit edge_row(input int pair, input int frame, input int y);
+    return run == RUN_GAP && pair == 2 && frame == 1 && y >= 20 && y <= 39;
+  endfunction
+
   logic [15:0] row_data [4][256];
 
   task automatic fill_row(input int pair, input int frame, input int y);
@@ -424,6 +429,7 @@ module yerres_sgm_tb;
     seed = 32'(16 * pair + frame);
     disparity = 4 + int'((32'(7 * y) + 32'd3 * seed) % 32'd16);
     stripe_column = 40 + int'((32'(3 * y) + 32'd11 * seed) % 32'd170);
+    if (edge_row(pair, frame, y)) stripe_column = 4 + y % 16;
     for (int u = 0; u < 256 + disparity; u++) begin
       stripe = 0;
       if (!gap_row(pair, frame, y)) begin
@@ -448,7 +454,7 @@ module yerres_sgm_tb;
   endfunction
 
   function automatic int offset(input int pair);
-    if (run == RUN_SKEW) return pair == 1 ? 22185 : pair == 2 ? 44370 : 0;
+    if (run == RUN_SKEW) return pair == 1 ? 22185 : pair == 2 ? 44370 : pair == 3 ? 1 : 0;
     if (run == RUN_LATE) return pair == 0 ? 0 : 66556 - 100 * pair;
     return 0;
   endfunction
@@ -1015,6 +1021,30 @@ module yerres_sgm_tb;
     apb_read_expect(ADDR_BIST_FAIL, 32'h0, 32'hFFFFFFFF);
     apb_read_expect(ADDR_CTRL, 32'h0, 32'hFFFFFFFF);
     apb_write_expect(ADDR_CTRL, 32'hF, 1'b1);
+
+    // pin start at every clk cycle of a table access, each must start a run
+    for (int delay = 0; delay < 16; delay++) begin
+      fork
+        apb_access(1'b0, ADDR_TABLE_DATA, '0, data, error);
+        begin
+          @(posedge pclk);
+          wait_cycles(delay);
+          #2 bist_start = 1'b1;
+          started = now();
+        end
+      join
+      while (bist_done !== 1'b0) begin
+        @(posedge clk);
+        if (now() > started + 100) fail($sformatf("BIST not started by the pin %0d cycles into a table access", delay));
+      end
+      #2 bist_start = 1'b0;
+      while (bist_done !== 1'b1) begin
+        @(posedge clk);
+        if (now() > started + 400000) fail("BIST did not finish");
+      end
+      if (bist_pass !== 1'b1) fail("bist_pass low");
+      wait_cycles(20);
+    end
     wait_cycles(2000);
   endtask
 

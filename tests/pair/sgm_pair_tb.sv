@@ -214,6 +214,21 @@ module sgm_pair_tb;
         add_write(start - 998, REG_UNIQUENESS, 5);
         add_write(start - 997, REG_THRESHOLD, 200);
         add_frame(start, 40);
+
+        // small even p2, then true disparities up to the top lanes
+        start = start + FRAME + 2000;
+        add_write(start - 1000, REG_P1, 2);
+        add_write(start - 999, REG_P2, 4);
+        add_write(start - 998, REG_UNIQUENESS, 6);
+        add_write(start - 997, REG_THRESHOLD, 150);
+        add_frame(start, 41);
+
+        start = start + FRAME + 2000;
+        add_write(start - 1000, REG_P1, 5);
+        add_write(start - 999, REG_P2, 30);
+        add_write(start - 998, REG_UNIQUENESS, 10);
+        add_write(start - 997, REG_THRESHOLD, 120);
+        add_frame(start, 100);
         end_cycle = start + FRAME;
       end
 
@@ -230,8 +245,12 @@ module sgm_pair_tb;
         add_frame(13501, 57, LINE, 12);
         add_line(5, 512, 1);
 
+        // a frame cut between rows with one error
+        add_frame(20001, 58, LINE, 6);
+        add_extra(20001 + 2 * LINE + 101, 1'b0, 1'b0);
+
         // back-to-back pair, 257th pair, short line, sof in mid-row 70
-        start = 20001;
+        start = 26001;
         add_frame(start, 52);
         add_line(20, 257);
         add_line(30, 200);
@@ -369,10 +388,10 @@ module sgm_pair_tb;
     int disparity;
     int stripe_column;
     int stripe;
-    logic [7:0] scene [276];
+    logic [7:0] scene [280];
     logic [31:0] key;
 
-    disparity = 4 + (7 * y + 3 * seed) % 16;
+    disparity = 4 + (7 * y + 3 * seed) % 16 + (seed >= 100 ? 4 : 0);
     stripe_column = 40 + (3 * y + 11 * seed) % 170;
     for (int u = 0; u < 256 + disparity; u++) begin
       stripe = 0;
