@@ -37,7 +37,7 @@ are estimates. Runs are described in [runs/README.rst](runs/README.rst).
 | Static IR drop | 0.6% partition, 1.0% top | not computed | |
 | Antenna, fill, DRC, LVS | clean | not run | |
 | Bench coverage, lines and branches | 90% | `sgm_pair` 99.7% and 99.4%; `yerres_sgm` 98.7% and 97.8% | signoff coverage, 1f1be1d |
-| Mutants caught, all and control | 85% and 70% | `sgm_pair` 90% and 95%; `yerres_sgm` 86.7% and 75% | signoff mutants, 1f1be1d |
+| Mutants caught, all and control | 85% and 70% | `sgm_pair` 30 of 30 and 19 of 20; `yerres_sgm` 27 of 30 and 17 of 20 | signoff mutants, after the survivor tests |
 
 `DISPARITIES` is 24 rather than the planned 32: at 32 the partition had
 46,550 cells after synthesis, and 24 is the accepted value nearest the plan
@@ -78,6 +78,7 @@ everything that is generated.
 | `rtl/pair`, `rtl/top`, `rtl/common` | SystemVerilog of the partition, the top and the wrappers of SRAMs, clock gates and synchronizers |
 | `tb`, `tests/pair`, `tests/unit` | top-level bench, partition bench, unit benches |
 | `model` | reference model and the generators of `tests/cases` |
+| `tests/checks` | the project's own checks: four-state reset, BIST fault injection |
 | `constraints` | SDC by level and mode (`func`, `bist`, `shift`) |
 | `flow` | flow settings, hooks, floorplan generator and power grids |
 | `signoff` | sign-off configurations and the locked limits |
