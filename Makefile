@@ -4,7 +4,8 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
 OPENROAD ?= openroad
 
 .DEFAULT_GOAL := all
-.PHONY: all pair top pair-synth pair-floorplan pair-place pair-cts pair-abstract \
+.PHONY: all pair top pair-synth pair-floorplan pair-place pair-cts pair-grt pair-route pair-final \
+        pair-views pair-scan pair-picture pair-abstract \
         top-synth top-floorplan top-place pair-report top-report ci clean FORCE
 
 all: top-place
@@ -29,8 +30,12 @@ pair_synth_inputs := $(wildcard rtl/pair/*.sv rtl/common/*.sv) constraints/sgm_p
   flow/synth.tcl flow/common.mk flow/sgm_pair/config.mk
 pair_floorplan_inputs := flow/floorplan.py flow/pre_floorplan.tcl flow/post_floorplan.tcl \
   flow/make_tracks.tcl flow/tapcell.tcl flow/sgm_pair/pdn.tcl flow/sgm_pair/fastroute.tcl
-pair_place_inputs := flow/pins.tcl
-pair_cts_inputs := flow/post_cts.tcl
+pair_place_inputs := flow/pins.tcl flow/sgm_pair/scan_chains.tcl
+pair_cts_inputs := flow/post_cts.tcl flow/sgm_pair/pre_global_route.tcl
+pair_grt_inputs := flow/route.mk flow/sgm_pair/pre_global_route.tcl
+pair_route_inputs := flow/detail_route.mk
+pair_final_inputs :=
+pair_views_inputs := flow/abstract.tcl flow/abstract_lef.py constraints/sgm_pair.sdc
 pair_abstract_inputs := flow/abstract.tcl flow/abstract_lef.py
 
 $(pair_stamps)/synth.hash: FORCE
@@ -41,6 +46,14 @@ $(pair_stamps)/place.hash: $(pair_stamps)/floorplan.hash FORCE
 	$(call hash,$(pair_place_inputs),$<)
 $(pair_stamps)/cts.hash: $(pair_stamps)/place.hash FORCE
 	$(call hash,$(pair_cts_inputs),$<)
+$(pair_stamps)/grt.hash: $(pair_stamps)/cts.hash FORCE
+	$(call hash,$(pair_grt_inputs),$<)
+$(pair_stamps)/route.hash: $(pair_stamps)/grt.hash FORCE
+	$(call hash,$(pair_route_inputs),$<)
+$(pair_stamps)/final.hash: $(pair_stamps)/route.hash FORCE
+	$(call hash,$(pair_final_inputs),$<)
+$(pair_stamps)/views.hash: $(pair_stamps)/final.hash FORCE
+	$(call hash,$(pair_views_inputs),$<)
 $(pair_stamps)/abstract.hash: $(pair_stamps)/place.hash FORCE
 	$(call hash,$(pair_abstract_inputs),$<)
 
@@ -61,6 +74,20 @@ $(pair_stamps)/cts.done: $(pair_stamps)/cts.hash $(pair_stamps)/place.done
 	$(pair_orfs) do-cts
 	cp $< $@
 
+$(pair_stamps)/grt.done: $(pair_stamps)/grt.hash $(pair_stamps)/cts.done
+	$(pair_orfs) clean_route
+	$(pair_orfs) do-grt
+	cp $< $@
+
+$(pair_stamps)/route.done: $(pair_stamps)/route.hash $(pair_stamps)/grt.done
+	$(pair_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $< $@
+
+$(pair_stamps)/final.done: $(pair_stamps)/final.hash $(pair_stamps)/route.done
+	$(pair_orfs) do-finish
+	$(pair_orfs) do-gds
+	cp $< $@
+
 # The top starts from the placed partition. Each corner's timing view is
 # written in a session of its own, so that the fast view keeps the fast
 # clock-to-output.
@@ -77,10 +104,38 @@ $(pair_stamps)/abstract.done: $(pair_stamps)/abstract.hash $(pair_stamps)/place.
 	python3 flow/abstract_lef.py $(pair_abstract)/sgm_pair_shapes.lef $(pair_abstract)/sgm_pair.lef
 	cp $< $@
 
+# The routed views, which the top's sign-off reads, come from the final
+# database and its extracted parasitics, again one corner a session.
+pair_views := $(BUILD)/views
+$(pair_stamps)/views.done: $(pair_stamps)/views.hash $(pair_stamps)/final.done
+	mkdir -p $(pair_views)
+	for corner in slow fast typ; do \
+	  ABSTRACT_CORNER=$$corner ABSTRACT_DESIGN=sgm_pair ABSTRACT_ODB=$(pair_results)/6_final.odb \
+	  ABSTRACT_SPEF=$(pair_results)/6_final.spef ABSTRACT_OUT=$(pair_views) \
+	  YERRES_SDC=$(CURDIR)/constraints/sgm_pair.sdc SRAM_MACROS=RM_IHPSG13_1P_256x64_c2_bm_bist \
+	  $(OPENROAD) -exit -no_init -threads 8 flow/abstract.tcl > $(pair_views)/abstract_$$corner.log 2>&1 \
+	  || exit 1; \
+	done
+	python3 flow/abstract_lef.py $(pair_views)/sgm_pair_shapes.lef $(pair_views)/sgm_pair.lef
+	cp $< $@
+
+# layout picture for the README
+pair-picture: $(pair_stamps)/final.done
+	klayout -zz -rd gds=$(pair_results)/6_final.gds -rd png=$(BUILD)/sgm_pair.png -rd width=800 \
+	  -r scripts/layout_picture.py
+
+# every chain flushed on the final netlist
+pair-scan: $(pair_stamps)/final.done
+	python3 scripts/scan_shift.py $(pair_results)/6_final.v $(pair_results)/scan_chains.txt $(pair_work)/scan_shift
+
 pair-synth: $(pair_stamps)/synth.done
 pair-floorplan: $(pair_stamps)/floorplan.done
 pair-place: $(pair_stamps)/place.done
 pair-cts: $(pair_stamps)/cts.done
+pair-grt: $(pair_stamps)/grt.done
+pair-route: $(pair_stamps)/route.done
+pair-final: $(pair_stamps)/final.done
+pair-views: $(pair_stamps)/views.done
 pair-abstract: $(pair_stamps)/abstract.done
 pair: pair-place
 

@@ -13,10 +13,18 @@ foreach macro $::env(SRAM_MACROS) {
 }
 read_db $::env(ABSTRACT_ODB)
 
+# The routed view times the built tree on the extracted wires, the placed
+# view an ideal clock on estimated ones.
 set ::timing_view 1
-read_sdc $::env(YERRES_SDC)
-source $platform/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(ABSTRACT_SPEF)]} {
+  read_spef $::env(ABSTRACT_SPEF)
+  set ::clock_tree_built 1
+  read_sdc $::env(YERRES_SDC)
+} else {
+  read_sdc $::env(YERRES_SDC)
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # timing view
 # The source latency is left out, since the top's tree is balanced to the
@@ -25,8 +33,8 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
 
 # physical view, every shape as it is
-# flow/abstract_lef.py then covers Metal1 to Metal4 and keeps Metal5 as
-# drawn, so the top can route over the partition's corridor.
+# flow/abstract_lef.py then covers Metal1 to Metal4 and keeps Metal5 and
+# TopMetal1 as drawn, so the top can route over the partition's corridor.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_factor 0 $out/${design}_shapes.lef
 }

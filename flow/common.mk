@@ -42,3 +42,8 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 
 # routing
 export MIN_ROUTING_LAYER = Metal2
+
+# Routing and fill settings live in their own files, so that changing them
+# reruns only the stages that read them.
+include $(FLOW_DIR)/route.mk
+include $(FLOW_DIR)/detail_route.mk

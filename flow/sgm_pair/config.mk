@@ -30,3 +30,6 @@ export FLOORPLAN_LEVEL = partition
 export MAX_ROUTING_LAYER = Metal4
 export PDN_TCL = $(FLOW_DIR)/sgm_pair/pdn.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/sgm_pair/fastroute.tcl
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/sgm_pair/scan_chains.tcl

@@ -1,0 +1,5 @@
+# Metal3 carries every wire into a band through its east mouth, and the
+# T2B macros' shared address and controls turn east around the stacked
+# macros through band 1's mouth. Metal3 gets a lighter adjustment here than
+# in placement, where the placer still reads the stricter one.
+set_global_routing_layer_adjustment Metal3 0.10
