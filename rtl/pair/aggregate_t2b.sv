@@ -38,12 +38,28 @@ module aggregate_t2b import sgm_pkg::*; (
   logic write_valid;
   logic [7:0] column;
   logic [7:0] write_column;
+  logic read_request;
+  logic [7:0] read_column;
 
-  // read one slot ahead, so the word is on mem_rdata with the token
-  assign mem_ren = pre_valid;
+  // read one slot ahead, so the word is on mem_rdata with the token; the
+  // request is registered here, beside the macros, since pre_valid comes
+  // from the logic column across the band
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_request <= 1'b0;
+    end else begin
+      read_request <= pre_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_column <= pre_column;
+  end
+
+  assign mem_ren = read_request;
   assign mem_wen = write_valid;
-  assign mem_men = pre_valid || write_valid;
-  assign mem_addr = pre_valid ? pre_column : write_column;
+  assign mem_men = read_request || write_valid;
+  assign mem_addr = read_request ? read_column : write_column;
   assign mem_wdata = T2B_WORD_BITS'(out_path);
 
   assign above_row = mem_rdata[PATH_VECTOR_BITS-1:0];
@@ -199,26 +215,27 @@ module aggregate_t2b import sgm_pkg::*; (
     else $error("aggregate_t2b: read and write in one cycle");
 
   // history kept in reset flops, since $past would reach across a reset
-  logic [1:0] pre_history;
-  logic [7:0] pre_column_history [2];
+  logic [2:0] pre_history;
+  logic [7:0] pre_column_history [3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pre_history <= '0;
     end else begin
-      pre_history <= {pre_history[0], pre_valid};
+      pre_history <= {pre_history[1:0], pre_valid};
     end
   end
 
   always_ff @(posedge clk) begin
     pre_column_history[0] <= pre_column;
     pre_column_history[1] <= pre_column_history[0];
+    pre_column_history[2] <= pre_column_history[1];
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) in_valid == pre_history[1])
-    else $error("aggregate_t2b: in_valid not two cycles after pre_valid");
+  assert property (@(posedge clk) disable iff (!rst_n) in_valid == pre_history[2])
+    else $error("aggregate_t2b: in_valid not three cycles after pre_valid");
 
-  assert property (@(posedge clk) disable iff (!rst_n) !in_valid || in_column == pre_column_history[1])
+  assert property (@(posedge clk) disable iff (!rst_n) !in_valid || in_column == pre_column_history[2])
     else $error("aggregate_t2b: in_column differs from pre_column");
   /* verilator lint_on SYNCASYNCNET */
 

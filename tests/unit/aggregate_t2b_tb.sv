@@ -106,7 +106,7 @@ module aggregate_t2b_tb;
     mem_rdata <= read_done ? macro_out : random_word();
   end
 
-  // tokens planned ahead, so pre_valid can lead in_valid by one slot
+  // tokens planned ahead, so pre_valid can lead in_valid by three cycles
   int token_cycle [TOKENS_MAX];
   logic [7:0] token_column [TOKENS_MAX];
   bit token_restart [TOKENS_MAX];
@@ -265,9 +265,11 @@ module aggregate_t2b_tb;
         {p2, p1} = token_penalty[next];
         next++;
       end
-      if (next < tokens && token_cycle[next] == cycle + 2) begin
-        pre_valid = 1'b1;
-        pre_column = token_column[next];
+      for (int ahead = next; ahead < tokens && token_cycle[ahead] <= cycle + 3; ahead++) begin
+        if (token_cycle[ahead] == cycle + 3) begin
+          pre_valid = 1'b1;
+          pre_column = token_column[ahead];
+        end
       end
       @(negedge clk);
     end
