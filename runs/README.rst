@@ -76,3 +76,14 @@ partition and 284,470 um2 at the top.
      - 
      - 21,137
      - 372,629
+   * - `pair-route <pair-route.rst>`_
+     - sgm_pair
+     - 69c2ee4
+     - routed, GDS
+     - -2.58 sign-off (-1.85 flow)
+     - -13.13 sign-off
+     - -0.140 slow, -0.089 fast
+     - 0
+     - 0 router
+     - about 39,800
+     - 1,032,961 with macros, 60%
