@@ -14,9 +14,12 @@ twenty SRAM macros.
 
 ![yerres_sgm after placement: four partitions, then the top-logic region at the east end](doc/images/yerres_sgm_placed.png)
 
-The design is **not signed off**. Both levels are placed at full size; clock
-trees, routing, fill and the whole sign-off run are still open (see the last
+The design is **not signed off**. Both levels are placed at full size, and
+the partition is routed to GDS (below) with setup missed by 2.58 ns at the
+slow corner; the top's clock tree and routing are still open (see the last
 section).
+
+![sgm_pair routed: T2B macros and line buffer in the west column, logic bands between them, logic column to the east](doc/images/sgm_pair_routed.png)
 
 ## Targets and measured results
 
@@ -27,15 +30,19 @@ are estimates. Runs are described in [runs/README.rst](runs/README.rst).
 |---|---|---|---|
 | Core clock, setup at slow corner | 8.680 ns, 5% OCV, 0.26 ns | `sgm_pair` WNS 0.00 (worst +0.82 ns); `yerres_sgm` `func` WNS 0.00 (worst +0.61 ns), estimates | pair-place-d24, top-place-2, 6f8db37 |
 | APB clock | 20.0 ns | +8.48 ns at placement, estimate | top-place-2, 6f8db37 |
-| Hold, slow and fast | 0.05 ns uncertainty | not measured (no clock tree yet) | |
+| Core clock, setup, routed partition | 8.680 ns | `sgm_pair` WNS -2.58 ns, TNS -13.13 ns (sign-off extraction) | pair-route, 69c2ee4 |
+| Hold, slow and fast | 0.05 ns uncertainty | `sgm_pair` -0.140 ns slow, -0.089 ns fast, on scan-input paths | pair-route, 69c2ee4 |
 | Profiles per second per pair | at least 1,700 | 1,731 (bench `workload`, RTL) | signoff bench, 1f1be1d |
 | Partition cells | 17,000 planned, 34,000 ceiling | 36,341 after synthesis, of which about 7,600 buffers (`DISPARITIES` = 24) | pair-synth-d32, pair-place-d24 |
 | Top cells | 13,000 planned, 26,000 ceiling | 16,351 after synthesis | top-place-2 |
 | Utilization, placed | 54% partition, 52% top logic | 54.0%, 52% | pair-place-d24, top-place-2 |
 | Outline | 7:1 strip, channels at most 50 um | 7865.44 x 1099.98 um (7.15:1), 40 um channels | top-place-2 |
 | Routing overflow at global route | none | 0 at both levels | pair-place-d24, top-place-2 |
-| Static IR drop | 0.6% partition, 1.0% top | not computed | |
-| Antenna, fill, DRC, LVS | clean | not run | |
+| Router DRC and antennas | none | `sgm_pair` 0 and 0 | pair-route, 69c2ee4 |
+| Utilization, final | reported beside the placed figure | `sgm_pair` 60% | pair-route, 69c2ee4 |
+| Static IR drop | 0.6% partition, 1.0% top | `sgm_pair` 0.21% (flow's report, fed over its pins); top not computed | pair-route, 69c2ee4 |
+| Fill, DRC, LVS | clean | `sgm_pair`: LVS passes, main DRC deck clean, density fails (no metal fill yet) | pair-route, 69c2ee4 |
+| Scan shift through every chain | passes | `sgm_pair` 8 chains of 552 or 553 flops, 0 errors | pair-route, 69c2ee4 |
 | Bench coverage, lines and branches | 90% | `sgm_pair` 99.7% and 99.4%; `yerres_sgm` 98.7% and 97.8% | signoff coverage, 1f1be1d |
 | Mutants caught, all and control | 85% and 70% | `sgm_pair` 30 of 30 and 19 of 20; `yerres_sgm` 27 of 30 and 17 of 20 | signoff mutants, after the survivor tests |
 
@@ -65,6 +72,8 @@ global placement with its constraint and supply checks, and `signoff run
 |---|---|
 | `make pair-synth`, `pair-floorplan`, `pair-place`, `pair-cts` | `sgm_pair` stages, in `build/sgm_pair` |
 | `make pair-abstract` | LEF and one Liberty view per corner of the placed partition |
+| `make pair-grt`, `pair-route`, `pair-final` | global route, detailed route, fill and GDS of `sgm_pair` |
+| `make pair-views`, `pair-scan`, `pair-picture` | routed LEF and one Liberty view per corner; scan shift simulation; layout picture |
 | `make top-synth`, `top-floorplan`, `top-place` | `yerres_sgm` stages, in `build/yerres_sgm` |
 | `make pair-report`, `top-report` | placed timing, utilization and congestion |
 
@@ -79,6 +88,7 @@ everything that is generated.
 | `tb`, `tests/pair`, `tests/unit` | top-level bench, partition bench, unit benches |
 | `model` | reference model and the generators of `tests/cases` |
 | `tests/checks` | the project's own checks: four-state reset, BIST fault injection |
+| `scripts` | flow helpers, the placed-design target check, scan shift simulation, layout pictures |
 | `constraints` | SDC by level and mode (`func`, `bist`, `shift`) |
 | `flow` | flow settings, hooks, floorplan generator and power grids |
 | `signoff` | sign-off configurations and the locked limits |
@@ -87,11 +97,21 @@ everything that is generated.
 
 ## Open items
 
-- Clock trees, routing, fill, GDS and the whole sign-off run of both levels.
-- Scan chains are not stitched yet; scan flops and clock gates with test
-  enables are in place.
+Each miss of the partition's sign-off run is listed in `signoff/pending`
+with its figure.
+
+- Partition setup at the slow corner: wires between the two logic bands go
+  round the back-to-back T2B macros (run pair-route). Next: band fences, a
+  clock branch per band, hold repair after routing. The T2B read request is
+  now registered beside the macros in the RTL, after the routed run.
+- Partition density: no metal or Activ fill yet; the partition needs a
+  separately filled copy for its own density check, while the top fills the
+  merged die once.
+- The RTL comparison of the partition: synthesis merges equal registers of
+  the four BIST engines.
+- The top's clock tree (balanced to the partitions' registers), routing,
+  merged GDS, sign-off run and flat timing across the hierarchy.
 - The top's power grid lacks Metal5 straps in the channels and top-logic
-  region; no IR drop has been computed.
-- Spare-cell groups, the project's own scripts for scan shift, four-state
-  reset, BIST fault injection, flat timing and utilization.
+  region; the top's IR drop is not computed.
+- Spare-cell groups and decap at both levels.
 - RTL freeze and the outline as a locked goal.
