@@ -88,7 +88,7 @@ everything that is generated.
 | `tb`, `tests/pair`, `tests/unit` | top-level bench, partition bench, unit benches |
 | `model` | reference model and the generators of `tests/cases` |
 | `tests/checks` | the project's own checks: four-state reset, BIST fault injection |
-| `scripts` | flow helpers, the placed-design target check, scan shift simulation, layout pictures |
+| `scripts` | flow scripts, the placed-design target check, scan shift simulation, layout pictures |
 | `constraints` | SDC by level and mode (`func`, `bist`, `shift`) |
 | `flow` | flow settings, hooks, floorplan generator and power grids |
 | `signoff` | sign-off configurations and the locked limits |
