@@ -74,3 +74,29 @@ Fixes for the next run: registered T2B read requests beside the macros
 (in the RTL since), a fence for each band's logic, a clock branch per band,
 hold repair after routing, and a filled copy of the GDS for the partition's
 own density check, while the top keeps the fill of the merged die.
+
+Sign-off run
+------------
+
+``signoff run signoff/sgm_pair.toml`` on the layout of commit 69c2ee4, every
+group, about 40 minutes (DRC 39 of them):
+
+.. code-block:: text
+
+   FAIL  electrical   16 of 28 items passed
+   FAIL  slack        49 of 60 items passed
+   FAIL  clocks       6 of 15 items passed
+   FAIL  rtl          4 of 6 items passed
+   FAIL  gatesim      0 of 22 items passed
+   FAIL  drc          3 of 16 items passed
+   ERROR record       runs/signoff.csv has no row for sgm_pair
+   figures: synth_cells=36337 die_area_um2=1.7575e+06 core_area_um2=1.7349e+06
+            cell_area_um2=6.6024e+05 power_mw=62.958 setup_slack_ns=-2.58
+            hold_slack_ns=-0.13972
+   SIGNOFF FAIL sgm_pair (not signed off): 22 passed; failed: gatesim, rtl,
+            drc, slack, clocks, electrical, record
+
+Passed: lock, design, size, structure, equiv, crossings, placement, antenna,
+bench, grid, coverage, parasitics, corners, lvs, routing, macros,
+exceptions, constrained, sdc, power (63.0 mW), ir and mutants. DRC fails
+only on density rules. Each failing check stands in ``signoff/pending``.
