@@ -40,6 +40,7 @@ are estimates. Runs are described in [runs/README.rst](runs/README.rst).
 | Routing overflow at global route | none | 0 at both levels | pair-place-d24, top-place-2 |
 | Router DRC and antennas | none | `sgm_pair` 0 and 0 | pair-route, 69c2ee4 |
 | Utilization, final | reported beside the placed figure | `sgm_pair` 60% | pair-route, 69c2ee4 |
+| Power, partition on the bench workload | | `sgm_pair` 63.0 mW (sign-off, typical corner) | pair-route, 69c2ee4 |
 | Static IR drop | 0.6% partition, 1.0% top | `sgm_pair` 0.21% (flow's report, fed over its pins); top not computed | pair-route, 69c2ee4 |
 | Fill, DRC, LVS | clean | `sgm_pair`: LVS passes, main DRC deck clean, density fails (no metal fill yet) | pair-route, 69c2ee4 |
 | Scan shift through every chain | passes | `sgm_pair` 8 chains of 552 or 553 flops, 0 errors | pair-route, 69c2ee4 |
