@@ -31,15 +31,16 @@ pair_results := $(pair_work)/results/ihp-sg13g2/sgm_pair/base
 
 pair_synth_inputs := $(wildcard rtl/pair/*.sv rtl/common/*.sv) constraints/sgm_pair.sdc \
   flow/synth.tcl flow/common.mk flow/sgm_pair/config.mk
-pair_floorplan_inputs := flow/floorplan.py flow/pre_floorplan.tcl flow/post_floorplan.tcl \
+pair_floorplan_inputs := flow/floorplan.py flow/pre_floorplan.tcl flow/post_floorplan.tcl flow/rc.tcl \
   flow/make_tracks.tcl flow/tapcell.tcl flow/sgm_pair/pdn.tcl flow/sgm_pair/fastroute.tcl
-pair_place_inputs := flow/pins.tcl flow/sgm_pair/post_global_place.tcl flow/sgm_pair/scan_chains.tcl flow/spares.tcl
+pair_place_inputs := flow/pins.tcl flow/sgm_pair/post_global_place.tcl flow/sgm_pair/scan_chains.tcl flow/scan_known.tcl \
+  flow/spares.tcl
 pair_cts_inputs := flow/post_cts.tcl flow/clock_split.tcl flow/sgm_pair/pre_global_route.tcl
 pair_grt_inputs := flow/route.mk flow/sgm_pair/pre_global_route.tcl
 pair_route_inputs := flow/detail_route.mk flow/decap.tcl
 pair_final_inputs :=
-pair_views_inputs := flow/abstract.tcl flow/abstract_lef.py constraints/sgm_pair.sdc
-pair_abstract_inputs := flow/abstract.tcl flow/abstract_lef.py
+pair_views_inputs := flow/abstract.tcl flow/abstract_lef.py flow/rc.tcl constraints/sgm_pair.sdc
+pair_abstract_inputs := flow/abstract.tcl flow/abstract_lef.py flow/rc.tcl
 
 $(pair_stamps)/synth.hash: FORCE
 	$(call hash,$(pair_synth_inputs))
@@ -54,7 +55,7 @@ $(pair_stamps)/grt.hash: $(pair_stamps)/cts.hash FORCE
 $(pair_stamps)/route.hash: $(pair_stamps)/grt.hash FORCE
 	$(call hash,$(pair_route_inputs),$<)
 $(pair_stamps)/eco.hash: $(pair_stamps)/route.hash FORCE
-	$(call hash,flow/eco_extract.tcl flow/eco_timing.tcl,$<)
+	$(call hash,flow/eco_extract.tcl flow/eco_timing.tcl flow/eco_route.tcl,$<)
 $(pair_stamps)/final.hash: $(pair_stamps)/eco.hash FORCE
 	$(call hash,$(pair_final_inputs),$<)
 $(pair_stamps)/views.hash: $(pair_stamps)/final.hash FORCE
@@ -187,11 +188,11 @@ top_results := $(top_work)/results/ihp-sg13g2/yerres_sgm/base
 
 top_synth_inputs := $(filter-out rtl/pair/sgm_pair.sv,$(wildcard rtl/top/*.sv rtl/pair/*.sv rtl/common/*.sv)) constraints/yerres_sgm.sdc \
   flow/synth.tcl flow/yerres_sgm/synth.tcl flow/common.mk flow/yerres_sgm/config.mk
-top_floorplan_inputs := flow/floorplan.py flow/pre_floorplan.tcl flow/post_floorplan.tcl \
+top_floorplan_inputs := flow/floorplan.py flow/pre_floorplan.tcl flow/post_floorplan.tcl flow/rc.tcl \
   flow/make_tracks.tcl flow/tapcell.tcl flow/yerres_sgm/pdn.tcl flow/yerres_sgm/post_pdn.tcl \
   flow/yerres_sgm/fastroute.tcl
 top_place_inputs := flow/pins.tcl flow/yerres_sgm/post_global_place.tcl flow/yerres_sgm/pre_resize.tcl \
-  flow/yerres_sgm/scan_chains.tcl flow/spares.tcl
+  flow/yerres_sgm/scan_chains.tcl flow/scan_known.tcl flow/spares.tcl
 top_cts_inputs := flow/post_cts.tcl flow/clock_split.tcl flow/yerres_sgm/pre_cts.tcl flow/yerres_sgm/balance.tcl flow/yerres_sgm/legalize.tcl \
   flow/yerres_sgm/pre_global_route.tcl
 top_grt_inputs := flow/route.mk flow/yerres_sgm/pre_global_route.tcl flow/yerres_sgm/legalize.tcl
@@ -212,7 +213,8 @@ $(top_stamps)/grt.hash: $(top_stamps)/cts.hash FORCE
 $(top_stamps)/route.hash: $(top_stamps)/grt.hash FORCE
 	$(call hash,$(top_route_inputs),$<)
 $(top_stamps)/eco.hash: $(top_stamps)/route.hash FORCE
-	$(call hash,flow/eco_extract.tcl flow/eco_timing.tcl,$<)
+	$(call hash,flow/eco_extract.tcl flow/eco_timing.tcl flow/eco_route.tcl flow/yerres_sgm/clock_eco.tcl \
+	  flow/yerres_sgm/clock_edits.tcl,$<)
 $(top_stamps)/final.hash: $(top_stamps)/eco.hash FORCE
 	$(call hash,$(top_final_inputs),$<)
 $(top_stamps)/fill.hash: $(top_stamps)/final.hash FORCE
@@ -250,8 +252,11 @@ $(top_stamps)/route.done: $(top_stamps)/route.hash $(top_stamps)/grt.done
 $(top_stamps)/eco.done: $(top_stamps)/eco.hash $(top_stamps)/route.done
 	rm -f $(top_results)/5_route.odb
 	$(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract ECO_INPUT=5_route_base
-	$(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_INPUT=5_route_base ECO_OUTPUT=5_route ECO_SETUP_MARGIN=0.3 ECO_HOLD_MARGIN=0.1
+	$(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/yerres_sgm/clock_eco.tcl RUN_LOG_NAME_STEM=5_4_clock \
+	  ECO_INPUT=5_route_base ECO_OUTPUT=5_route_clock
+	$(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_extract ECO_INPUT=5_route_clock
+	$(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_5_eco \
+	  ECO_INPUT=5_route_clock ECO_OUTPUT=5_route ECO_SETUP_MARGIN=0.3 ECO_HOLD_MARGIN=0.1
 	test -f $(top_results)/5_route.odb
 	cp $< $@
 

@@ -22,7 +22,7 @@ if {[info exists ::env(ABSTRACT_SPEF)]} {
   read_sdc $::env(YERRES_SDC)
 } else {
   read_sdc $::env(YERRES_SDC)
-  source $platform/setRC.tcl
+  source [file dirname [file normalize [info script]]]/rc.tcl
   estimate_parasitics -placement
 }
 

@@ -1,5 +1,8 @@
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
 
+# parasitics: the platform's layers with the kit's via resistances
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc.tcl
+
 # corners
 # Timing repair sees the slow and the fast corner together, macros
 # included, and synthesis maps against the slow one.

@@ -28,7 +28,7 @@ global_route -start_incremental
 # changes are routed again globally and estimated from that route, since
 # a placement estimate misses the turns round the macros (a fanout buffer
 # sized on one drove 426 fF once routed).
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -global_routing
 read_spef $::env(RESULTS_DIR)/$::env(ECO_INPUT).spef
 proc eco_report {when} {
@@ -38,87 +38,85 @@ proc eco_report {when} {
 }
 eco_report before
 
-# every instance and its place before the change
-set before {}
+source $::env(FLOW_DIR)/eco_route.tcl
+
+# clock pins on slow routed wires
+# A tree net that reaches a register round the macro stack can leave its
+# clock pin a slow edge. Each such pin gets a buffer of the driver's kind
+# beside it, fed from the same net, like the driver's other loads, which
+# are tree buffers; found here, before the repairs, and drawn after them.
+# The spine's nets at the top are left to the clock balance.
+# 0.16 ns at the slow corner stays under sign-off's 0.15 ns at typical.
+set clock_slew [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 0.16}]
+set slow_sinks {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  set master [$inst getMaster]
+  if {[regexp {^sg13g2_(buf_|antenna)} [$master getName]] || [string match clkload* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} {
+      continue
+    }
+    set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq "NULL" || $pin eq ""} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew > $clock_slew} {
+      lappend slow_sinks [list $iterm $slew]
+    }
+  }
 }
+puts "eco: [llength $slow_sinks] clock pins above $clock_slew ns of slew"
+
+set before [eco_snapshot]
 
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 eco_report after
 
-# room for new and resized cells: decap within reach is removed
-set new_cells {}
+set serial 0
+foreach sink $slow_sinks {
+  lassign $sink iterm slew
+  set net [$iterm getNet]
+  set driver ""
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    puts "eco: clock pin [[$iterm getInst] getName] has no tree buffer driving it; left"
+    continue
+  }
+  set name clkbuf_sink_$serial
+  set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+  set sink_net [odb::dbNet_create $block clknet_sink_$serial]
+  $sink_net setSigType CLOCK
+  $iterm disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $sink_net
+  $iterm connect $sink_net
+  set box [[$iterm getInst] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  puts [format "eco: %s (%.3f ns) gets %s" [[$iterm getInst] getName] $slew $name]
+  incr serial
+}
+
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
-    lappend new_cells $inst
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    incr changed
   }
 }
-set reach [ord::microns_to_dbu 12.0]
-set removed 0
-set decaps {}
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_decap* [[$inst getMaster] getName]]} {
-    lappend decaps $inst
-  }
-}
-foreach inst $new_cells {
-  set box [$inst getBBox]
-  set kept {}
-  foreach other $decaps {
-    set other_box [$other getBBox]
-    if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach
-        || [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} {
-      lappend kept $other
-      continue
-    }
-    odb::dbInst_destroy $other
-    incr removed
-  }
-  set decaps $kept
-}
-puts "eco: [llength $new_cells] new or resized cells, $removed decap cells removed"
-if {[llength $new_cells] == 0} {
+if {$changed == 0} {
   file copy -force $::env(RESULTS_DIR)/$::env(ECO_INPUT).odb $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
   puts "eco: nothing to change, the routed database stands"
   exit
 }
-detailed_placement
-
-# nets of new or moved cells lose their wires and are routed again
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $touched] nets routed again"
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -verbose 1
-
-# antenna repair on the rerouted nets, as after the first routing
-for {set pass 0} {$pass < 3 && [check_antennas] > 0} {incr pass} {
-  repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -verbose 1
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
-check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_antenna.log
+eco_place_and_route $before $::env(ECO_OUTPUT)

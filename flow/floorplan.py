@@ -14,6 +14,7 @@ PARTITION_UTILIZATION = 0.54
 TOP_UTILIZATION = 0.52
 ASPECT = 7.0
 CHANNEL = 40.0
+PIXEL_STRIP = 2 * 3.78
 PARTITIONS = 4
 
 # die edge to core, partition and top
@@ -203,7 +204,9 @@ def top(measured, out, block_lef):
         raise SystemExit(f"floorplan: unexpected macros {measured['macros']}")
     macro_area = sum(m[2] * m[3] for m in macros)
 
-    core_height = block_height
+    # two rows along the north edge over the partitions hold the pixel
+    # ports' buffers
+    core_height = block_height + PIXEL_STRIP
     cell_area = measured["cell_area_um2"] * PLACEMENT_GROWTH
     region_area = (cell_area + macro_area) / TOP_UTILIZATION
     region_width = up(max(region_area / core_height, banks[0][2] * 2 + 60.0), SITE_WIDTH)

@@ -16,7 +16,7 @@ if {[info exists ::env(PARTITION_VIEWS)]} {
 }
 read_db $::env(PLACED_ODB)
 read_sdc $::env(YERRES_SDC)
-source $platform/setRC.tcl
+source [file dirname [file normalize [info script]]]/../flow/rc.tcl
 estimate_parasitics -placement
 
 # timing

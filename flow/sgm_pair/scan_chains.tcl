@@ -37,8 +37,9 @@ set flops [lsort -integer -index 2 $flops]
 set flop_count [llength $flops]
 
 # bands, south to north
-set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
 set first 0
+set orders [dict create]
+set ports [dict create]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set length [expr {$flop_count / $chain_count + ($chain < $flop_count % $chain_count)}]
   set band [lrange $flops $first [expr {$first + $length - 1}]]
@@ -70,9 +71,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       lset order $inward $swap
     }
   }
-  if {![scan_end_allowed [lindex $order end]]} {
-    utl::error FLW 1 "scan chain $chain has no flop that may end it"
-  }
+  dict set orders $chain $order
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set box [$scan_out getBBox]
+  dict set ports $chain [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# ends known after reset
+source $::env(FLOW_DIR)/scan_known.tcl
+set orders [scan_known_ends $orders $ports [scan_known_flops $block] scan_end_allowed]
+
+set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set order [dict get $orders $chain]
+  set westward [expr {$chain < 4}]
 
   # stitch
   set scan_in [$block findBTerm "scan_in\[$chain\]"]

@@ -7,6 +7,7 @@
 # wires come from a trial global route: placement estimates made the
 # spine's long wires 1.5 ns slower than routed. Both corners are weighed:
 # each count is the one with the smaller of the two corners' errors.
+source $::env(FLOW_DIR)/yerres_sgm/clock_edits.tcl
 set block [ord::get_db_block]
 set ::balance_latency {}
 lassign [::clock_arrival::measure clk] clock pins means
@@ -14,10 +15,6 @@ foreach name [dict keys $means] {
   set file [open [file join [file dirname $::env(PARTITION_LEF)] sgm_pair_$name.latency]]
   dict set ::balance_latency $name [string trim [read $file]]
   close $file
-}
-
-proc balance_ns {value} {
-  return [expr {abs($value) < 1e-3 ? $value * 1e9 : $value}]
 }
 
 # partitions' mean arrival less the top's, at each corner
@@ -34,65 +31,6 @@ proc balance_difference {} {
     dict set difference $corner [expr {$sum / 4 + $latency - [balance_ns [dict get $top_means $corner]]}]
   }
   return $difference
-}
-
-proc balance_add {index} {
-  set block [ord::get_db_block]
-  set top_root [$block findInst clk_top_root]
-  set box [$top_root getBBox]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clk_top_delay_$index]
-  $inst setLocation [expr {[$box xMin] - [ord::microns_to_dbu 20.0]}] \
-    [expr {[$box yMin] + [ord::microns_to_dbu 3.78] * ($index % 40) - [ord::microns_to_dbu 75.0]}]
-  $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clknet_top_delay_$index]
-  $net setSigType CLOCK
-  set root_input [$top_root findITerm A]
-  set feed [$root_input getNet]
-  $root_input disconnect
-  [$inst findITerm A] connect $feed
-  [$inst findITerm X] connect $net
-  $root_input connect $net
-}
-
-proc balance_remove {index} {
-  set block [ord::get_db_block]
-  set inst [$block findInst clk_top_delay_$index]
-  set root_input [[$block findInst clk_top_root] findITerm A]
-  set feed [[$inst findITerm A] getNet]
-  set net [[$inst findITerm X] getNet]
-  $root_input disconnect
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $net
-  $root_input connect $feed
-}
-
-# the clock at each partition's pin, slow corner
-proc balance_pin_arrival {index corner} {
-  # the measurement brings the arrivals up to date
-  ::clock_arrival::measure clk
-  set pin [sta::find_pin u_pair$index/clk]
-  return [balance_ns [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk $corner]]
-}
-
-# a trim buffer ahead of a leaf of the spine
-proc balance_trim_add {index count} {
-  set block [ord::get_db_block]
-  set leaf [$block findInst clk_spine_leaf_$index]
-  set box [$leaf getBBox]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clk_spine_trim_${index}_$count]
-  $inst setLocation [$box xMin] [expr {[$box yMin] + [ord::microns_to_dbu 3.78] * ($count + 1)}]
-  $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clknet_spine_trim_${index}_$count]
-  $net setSigType CLOCK
-  set leaf_input [$leaf findITerm A]
-  set feed [$leaf_input getNet]
-  $feed setDoNotTouch 0
-  $leaf_input disconnect
-  [$inst findITerm A] connect $feed
-  [$inst findITerm X] connect $net
-  $leaf_input connect $net
-  $feed setDoNotTouch 1
-  $net setDoNotTouch 1
 }
 
 source $::env(FASTROUTE_TCL)

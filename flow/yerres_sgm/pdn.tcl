@@ -10,7 +10,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # keep the top's TopMetal1 off the partitions
 # Each partition's TopMetal1 straps are its supply pins, so the top's own
 # straps on that layer stay in the channels and the top-logic region. The
-# obstructions only steer pdngen, and post_pdn.tcl removes them. Obstructing
+# obstructions only steer pdngen, and post_pdn.tcl removes them. They reach
+# over the north strip too, whose rails are fed from the channels. Obstructing
 # Metal5 as well left pdngen running for over half an hour.
 set block [ord::get_db_block]
 set ::partition_steering {}
@@ -21,7 +22,7 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   lappend ::partition_steering [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer TopMetal1] \
     [expr {[$box xMin] - [ord::microns_to_dbu 2.0]}] [$box yMin] \
-    [expr {[$box xMax] + [ord::microns_to_dbu 2.0]}] [$box yMax]]
+    [expr {[$box xMax] + [ord::microns_to_dbu 2.0]}] [[$block getCoreArea] yMax]]
 }
 
 # cell rows, channels and the top-logic region

@@ -66,9 +66,20 @@ foreach index {3 2 1 0} {
 set first_trunk [$block findInst clk_spine_trunk_3]
 
 # the top's own sinks on clk_top
+# The hops are long wires, which scale less between corners than cells:
+# a partition further along the trunk sees more wire in its clock, and
+# trims, being cells, can match it at one corner only. The top's tree
+# therefore takes its clock from a return buffer beside clk_spine_trunk_2,
+# one hop out, and a hop back to a root 200 um into the top region, so
+# that its wire lies amid the partitions' (about two hops against their
+# nought to three).
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set top_root [spine_buffer clk_top_root \
-  [expr {[ord::dbu_to_microns [$port_box xMin]] - 40.0}] [ord::dbu_to_microns [$port_box yMin]]]
+set top_return [spine_buffer clk_top_return [lindex $channel 2] [expr {$corridor_y + 7.56}]]
+[$top_return findITerm A] connect [$block findNet clknet_spine_trunk_3]
+set return_net [spine_net clknet_top_return]
+[$top_return findITerm X] connect $return_net
+lappend spine_nets $return_net
+set top_root [spine_buffer clk_top_root [expr {[lindex $channel 3] + 200.0}] $corridor_y]
 set top_net [spine_net clk_top]
 foreach iterm [$clock_net getITerms] {
   $iterm disconnect
@@ -76,13 +87,13 @@ foreach iterm [$clock_net getITerms] {
 }
 [$top_root findITerm X] connect $top_net
 
-# one strong driver at the port for the trunk and the top's tree
+# one strong driver at the port for the trunk
 set port_root [spine_buffer clk_port_root \
   [expr {[ord::dbu_to_microns [$port_box xMin]] - 20.0}] [ord::dbu_to_microns [$port_box yMin]]]
 set feed_net [spine_net clk_feed]
 [$port_root findITerm A] connect $clock_net
 [$port_root findITerm X] connect $feed_net
-[$top_root findITerm A] connect $feed_net
+[$top_root findITerm A] connect $return_net
 [$first_trunk findITerm A] connect $feed_net
 foreach net $spine_nets {
   $net setDoNotTouch 1

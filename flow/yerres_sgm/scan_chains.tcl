@@ -145,6 +145,8 @@ foreach inst [$block getInsts] {
   dict lappend groups $clock [list $inst $x $y]
 }
 
+source $::env(FLOW_DIR)/scan_known.tcl
+set known [scan_known_flops $block]
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_1]
 set core [$block getCoreArea]
@@ -182,6 +184,8 @@ foreach {clock chains} {clk {4 5 6} pclk {7}} {
   set points [lsort -real -index 1 $points]
 
   set first 0
+  set orders [dict create]
+  set ports [dict create]
   foreach chain $chains {
     set index [lsearch -exact $chains $chain]
     set length [expr {$flop_count / [llength $chains] + ($index < $flop_count % [llength $chains])}]
@@ -207,6 +211,16 @@ foreach {clock chains} {clk {4 5 6} pclk {7}} {
       lset order $position [lindex $order $other]
       lset order $other $swap
     }
+
+    dict set orders $chain $order
+    dict set ports $chain [scan_port_center [$block findBTerm "scan_out\[$chain\]"]]
+  }
+
+  # ends known after reset
+  set orders [scan_known_ends $orders $ports $known scan_end_allowed]
+  foreach chain $chains {
+    set order [dict get $orders $chain]
+    set length [llength $order]
 
     # port buffers
     # The ports were buffered before the chains existed, so these two get
