@@ -99,7 +99,12 @@ Each ``scan_out`` bit shows the last flop of its chain, in every mode; the
 RTL, before the chains are stitched, drives it 0. Chains are stitched by
 location after global placement (``flow/sgm_pair/scan_chains.tcl`` and
 ``flow/yerres_sgm/scan_chains.tcl``); no chain ends on a synchronizer's
-first stage, and spare flops join no chain.
+first stage, and spare flops join no chain. Each chain ends on a flop whose
+value is known after reset: one with a reset, no path from a flop without
+one, a latch or a macro output reaching its data input
+(``flow/scan_known.tcl``), so that ``scan_out`` is known after reset in
+every mode. Where the chain's own last flop is not such a flop, the nearest
+one to the chain's port moves to its end.
 
 Partition ports (``sgm_pair``)
 ------------------------------

@@ -493,6 +493,10 @@ its east mouth on Metal3, about 2.4 tracks per um of height, so band 1 (about
 260 wires) needs about 140 um and band 2 (about 280 wires) about 150 um at 80%
 use.
 
+Two rows along the north edge, above the partitions, hold the pixel ports'
+buffers, each right above its partition's pixel pins; their rails are fed
+from the channels' TopMetal1 straps.
+
 The top-logic region has the range table and template along its north edge
 (R0, pins south) and both profile banks along its south edge (MX, pins north).
 The chain end sits at its west side, the APB and test logic at its east edge
@@ -539,20 +543,32 @@ builder, which cannot put a branch point on a partition:
      - Drives
    * - ``clk_port_root``
      - beside the ``clk`` port
-     - ``clk_feed``: the trunk and the top's tree
+     - ``clk_feed``: the trunk
    * - ``clk_spine_trunk_N``
      - channel east of ``u_pairN``, at the height of the Metal5 corridor
      - the next trunk buffer west and the leaf of ``u_pairN``
    * - ``clk_spine_trim_N_K``
      - beside the leaf
-     - trim buffers ahead of the leaf, sized at both corners
+     - trim buffers ahead of the leaf
    * - ``clk_spine_leaf_N``
      - beside the clock pin of ``u_pairN``
      - ``u_pairN/clk``
+   * - ``clk_top_return``
+     - channel east of ``u_pair2``, beside ``clk_spine_trunk_2``
+     - a hop back east over ``u_pair3`` to the top's tree
    * - ``clk_top_delay_K``, ``clk_top_root``
-     - beside the port
+     - 200 um into the top-logic region, at the corridor's height
      - the top's own tree (``clk_top``), delayed to the partitions' mean
 
-The trunk nets keep the default width. Trims and the delay chain are counted
-on a trial global route after the tree is built, each count taking the
-smaller of the slow and fast corners' errors.
+The trunk nets keep the default width. Each hop is a 1675 um wire, whose
+delay scales less between the slow and fast corners than a cell's (about
+1.4 against 2.3 for a buffer), so a partition further along the trunk sees
+more wire in its clock than trims, being cells, can match at both corners.
+The top's tree takes its clock through one hop out and one back, so that the
+wire in its clock lies amid the partitions' (nought to three hops). Trims
+and the delay chain are first counted on a trial global route after the tree
+is built (``flow/yerres_sgm/balance.tcl``), and counted again on the routed
+database from its extracted parasitics (``flow/yerres_sgm/clock_eco.tcl``)
+before the timing ECO: each partition takes the trim count with the smaller
+error of the two corners, and of the chain lengths within 0.01 ns of the
+smallest worst error the one with fewest buffers stands.

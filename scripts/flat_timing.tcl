@@ -203,10 +203,13 @@ foreach entry $drivers {
   if {$class eq "partial" && $crossing} {
     set class crossing
   }
-  if {$class eq "unannotated" && $scope ne "top"} {
-    set net [[lindex [get_pins $name] 0] net]
-    if {$net eq "NULL" || $net eq "" || [llength [get_pins -of_objects $net]] < 2} {
-      set class dangling
+  if {$class eq "unannotated"} {
+    set pin [sta::find_pin $name]
+    if {$pin ne "NULL" && $pin ne ""} {
+      set net [$pin net]
+      if {$net eq "NULL" || $net eq "" || [llength [get_pins -of_objects $net]] < 2} {
+        set class dangling
+      }
     }
   }
   dict set counts $scope $class [expr {[dict get $counts $scope $class] + 1}]

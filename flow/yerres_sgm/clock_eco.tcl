@@ -80,12 +80,15 @@ puts "clock_eco: one trim [join [lmap c $corners {format %.3f [dict get $trim_st
 
 # The chain moves every partition against the top, a trim one partition:
 # for each chain length every partition takes the trim count with the
-# smaller worst error over the corners, and the chain with the smallest
-# worst error over all partitions stands.
-set best_error inf
+# smaller worst error over the corners. A trim and a chain buffer are alike,
+# so adding one of each everywhere changes nothing: of the chain lengths
+# within 0.01 ns of the smallest worst error, the one with fewest buffers
+# stands.
+set options {}
 for {set change [expr {-$chain}]} {$change <= 100} {incr change} {
   set worst 0.0
   set counts {}
+  set buffers [expr {$chain + $change}]
   foreach index {0 1 2 3} {
     set now [dict get $trims $index]
     set pick 0
@@ -103,13 +106,22 @@ for {set change [expr {-$chain}]} {$change <= 100} {incr change} {
     }
     dict set counts $index $pick
     set worst [expr {max($worst, $pick_error)}]
+    incr buffers [expr {$now + $pick}]
   }
-  if {$worst < $best_error - 1e-6} {
-    set best_error $worst
+  lappend options [list $worst $buffers $change $counts]
+}
+set best_error [tcl::mathfunc::min {*}[lmap option $options {lindex $option 0}]]
+set best_buffers inf
+foreach option $options {
+  lassign $option worst buffers change counts
+  if {$worst <= $best_error + 0.01 && $buffers < $best_buffers} {
+    set best_buffers $buffers
     set best_change $change
     set best_counts $counts
+    set chosen_error $worst
   }
 }
+set best_error $chosen_error
 puts "clock_eco: chain [format %+d $best_change], trims [dict values $best_counts], expected worst error [format %.3f $best_error] ns"
 
 # edits

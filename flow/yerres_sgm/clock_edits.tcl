@@ -24,10 +24,13 @@ proc balance_add {index} {
   $net setSigType CLOCK
   set root_input [$top_root findITerm A]
   set feed [$root_input getNet]
+  set kept [$feed isDoNotTouch]
+  $feed setDoNotTouch 0
   $root_input disconnect
   [$inst findITerm A] connect $feed
   [$inst findITerm X] connect $net
   $root_input connect $net
+  $feed setDoNotTouch $kept
 }
 
 proc balance_remove {index} {
@@ -36,10 +39,13 @@ proc balance_remove {index} {
   set root_input [[$block findInst clk_top_root] findITerm A]
   set feed [[$inst findITerm A] getNet]
   set net [[$inst findITerm X] getNet]
+  set kept [$feed isDoNotTouch]
+  $feed setDoNotTouch 0
   $root_input disconnect
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $net
   $root_input connect $feed
+  $feed setDoNotTouch $kept
 }
 
 # a trim buffer ahead of a leaf of the spine
