@@ -4,6 +4,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
 FILL := $(PYTHON_EXE) scripts/fill_gds.py
+include flow/sgm_pair/keep_out.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all pair top pair-synth pair-floorplan pair-place pair-cts pair-grt pair-route pair-final \
@@ -39,8 +40,8 @@ pair_cts_inputs := flow/post_cts.tcl flow/clock_split.tcl flow/sgm_pair/pre_glob
 pair_grt_inputs := flow/route.mk flow/sgm_pair/pre_global_route.tcl
 pair_route_inputs := flow/detail_route.mk flow/decap.tcl
 pair_final_inputs :=
-pair_views_inputs := flow/abstract.tcl flow/abstract_lef.py flow/rc.tcl constraints/sgm_pair.sdc
-pair_abstract_inputs := flow/abstract.tcl flow/abstract_lef.py flow/rc.tcl
+pair_views_inputs := flow/abstract.tcl flow/abstract_lef.py flow/rc.tcl flow/sgm_pair/keep_out.mk constraints/sgm_pair.sdc
+pair_abstract_inputs := flow/abstract.tcl flow/abstract_lef.py flow/rc.tcl flow/sgm_pair/keep_out.mk
 
 $(pair_stamps)/synth.hash: FORCE
 	$(call hash,$(pair_synth_inputs))
@@ -58,7 +59,7 @@ $(pair_stamps)/eco.hash: $(pair_stamps)/route.hash FORCE
 	$(call hash,flow/eco_extract.tcl flow/eco_timing.tcl flow/eco_route.tcl,$<)
 $(pair_stamps)/final.hash: $(pair_stamps)/eco.hash FORCE
 	$(call hash,$(pair_final_inputs),$<)
-$(pair_stamps)/views.hash: $(pair_stamps)/final.hash FORCE
+$(pair_stamps)/views.hash: $(pair_stamps)/fill.hash FORCE
 	$(call hash,$(pair_views_inputs),$<)
 $(pair_stamps)/abstract.hash: $(pair_stamps)/place.hash FORCE
 	$(call hash,$(pair_abstract_inputs),$<)
@@ -119,13 +120,13 @@ $(pair_stamps)/abstract.done: $(pair_stamps)/abstract.hash $(pair_stamps)/place.
 	  $(OPENROAD) -exit -no_init -threads 8 flow/abstract.tcl > $(pair_abstract)/abstract_$$corner.log 2>&1 \
 	  || exit 1; \
 	done
-	python3 flow/abstract_lef.py $(pair_abstract)/sgm_pair_shapes.lef $(pair_abstract)/sgm_pair.lef
+	python3 flow/abstract_lef.py $(pair_abstract)/sgm_pair_shapes.lef $(pair_abstract)/sgm_pair.lef $(PAIR_OPEN_BANDS)
 	cp $< $@
 
 # The routed views, which the top's sign-off reads, come from the final
 # database and its extracted parasitics, again one corner a session.
 pair_views := $(BUILD)/views
-$(pair_stamps)/views.done: $(pair_stamps)/views.hash $(pair_stamps)/final.done
+$(pair_stamps)/views.done: $(pair_stamps)/views.hash $(pair_stamps)/final.done $(pair_stamps)/fill.done
 	mkdir -p $(pair_views)
 	for corner in slow fast typ; do \
 	  ABSTRACT_CORNER=$$corner ABSTRACT_DESIGN=sgm_pair ABSTRACT_ODB=$(pair_results)/6_final.odb \
@@ -134,18 +135,20 @@ $(pair_stamps)/views.done: $(pair_stamps)/views.hash $(pair_stamps)/final.done
 	  $(OPENROAD) -exit -no_init -threads 8 flow/abstract.tcl > $(pair_views)/abstract_$$corner.log 2>&1 \
 	  || exit 1; \
 	done
-	python3 flow/abstract_lef.py $(pair_views)/sgm_pair_shapes.lef $(pair_views)/sgm_pair.lef
-	cp $(pair_results)/6_final.gds $(pair_views)/sgm_pair.gds
+	python3 flow/abstract_lef.py $(pair_views)/sgm_pair_shapes.lef $(pair_views)/sgm_pair.lef $(PAIR_OPEN_BANDS)
+	cp $(pair_results)/6_final_filled.gds $(pair_views)/sgm_pair.gds
 	cp $(pair_results)/6_final.v $(pair_views)/sgm_pair.v
 	cp $(pair_results)/6_final.spef $(pair_views)/sgm_pair.spef
 	cp $< $@
 
-# The partition's own density check reads a filled copy; the top merges
-# the unfilled GDS and fills the whole die once.
+# The partition is filled in its own run, clear of what the top draws over
+# it, and the top merges that very GDS, which the partition's sign-off
+# judged; the top fills only outside the partitions.
 $(pair_stamps)/fill.hash: $(pair_stamps)/final.hash FORCE
-	$(call hash,scripts/fill_gds.py,$<)
+	$(call hash,scripts/fill_gds.py flow/sgm_pair/keep_out.mk,$<)
 $(pair_stamps)/fill.done: $(pair_stamps)/fill.hash $(pair_stamps)/final.done
-	$(FILL) $(pair_results)/6_final.gds sgm_pair $(pair_results)/6_final_filled.gds --keep-out 'RM_IHPSG13_1P_*'
+	$(FILL) $(pair_results)/6_final.gds sgm_pair $(pair_results)/6_final_filled.gds --keep-out 'RM_IHPSG13_1P_*' \
+	  --keep-out-band $(PAIR_FILL_BANDS)
 	cp $< $@
 
 # layout picture for the README
@@ -265,10 +268,9 @@ $(top_stamps)/final.done: $(top_stamps)/final.hash $(top_stamps)/eco.done $(pair
 	$(top_orfs) do-gds
 	cp $< $@
 
-# The top owns the fill: the merged die, partitions included, is filled
-# once. The partition's own filled copy serves only its density check.
+# The top fills the die outside the partitions, which come filled.
 $(top_stamps)/fill.done: $(top_stamps)/fill.hash $(top_stamps)/final.done
-	$(FILL) $(top_results)/6_final.gds yerres_sgm $(top_results)/6_final_filled.gds --keep-out 'RM_IHPSG13_1P_*'
+	$(FILL) $(top_results)/6_final.gds yerres_sgm $(top_results)/6_final_filled.gds --keep-out 'RM_IHPSG13_1P_*' 'sgm_pair'
 	cp $< $@
 
 top-synth: $(top_stamps)/synth.done

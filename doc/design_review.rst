@@ -119,10 +119,16 @@ finding; its current state is in the README.
      - Partition fill on TopMetal2 and in the Metal5 corridor collides with
        the top's straps and clock wires in the merged layout.
      - major
-     - The unfilled partition layout is merged into the top and the whole die
-       is filled once after top routing; a separately filled copy serves only
-       the partition's own density check.
-     - top GDS merge and density check (not run yet)
+     - The partition is filled in its own run with keep-out bands where the
+       top draws over it: the Metal5 corridor, and the top's TopMetal2 straps
+       with the fill's spacing (``flow/sgm_pair/keep_out.mk``). Its abstract
+       opens Metal5 to the top only in the corridor, so no other top wire
+       lands on its fill. The top merges that very GDS, which the
+       partition's sign-off judged, and fills only outside the partitions.
+       (At first the unfilled partition was merged and the die filled once;
+       the sign-off's check of levels takes a partition as verified only if
+       its own run judged the GDS that the top merges.)
+     - partition drc (density on the banded fill), top drc and lvs, levels
    * - R15
      - With the gauge-side frame missing, the lateral fit has no points, so
        the other pair's deviations and the wear figures are undefined.

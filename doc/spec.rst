@@ -518,10 +518,13 @@ tall over band 2, for ``clk``, ``rst_n``, ``test_mode`` and ``scan_en``.
 Fill
 ~~~~
 
-The top owns the fill. The unfilled partition layout is merged into the top,
-and the whole die is filled once after top routing, so that no fill of a
-partition sits under the top's TopMetal2 straps or in the Metal5 corridor. A
-separately filled copy of the partition serves only its own density check.
+Each partition is filled in its own run, clear of what the top draws over
+it: the Metal5 corridor, and bands under the top's TopMetal2 straps (10 um
+wide on a 60 um pitch, with the fill's 3 um spacing on either side). Its
+abstract opens Metal5 to the top only in the corridor, so that no top wire
+lands on its fill. The top merges that filled GDS, the one the partition's
+sign-off judged, and fills only the channels, the north strip and the
+top-logic region.
 
 Clock distribution
 ~~~~~~~~~~~~~~~~~~

@@ -1,5 +1,11 @@
 #!/usr/bin/env python3
-"""Covers a partition's own routing layers in its abstract and keeps the rest as drawn."""
+"""Covers a partition's own routing layers in its abstract and keeps the rest as drawn.
+
+usage: abstract_lef.py SOURCE TARGET [LAYER:Y0:Y1 ...]
+
+Each LAYER:Y0:Y1 covers LAYER too, all but the band from Y0 to Y1 um across
+the whole partition, where the top may route.
+"""
 
 import re
 import sys
@@ -8,11 +14,18 @@ from pathlib import Path
 COVERED = ("Metal1", "Metal2", "Metal3", "Metal4")
 
 
-def main(source, target):
+def main(source, target, bands):
     text = Path(source).read_text()
     width, height = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text).groups()
     head, obstructions = text.split("\n  OBS\n", 1)
     body, tail = obstructions.split("\n  END\n", 1)
+
+    open_bands = {}
+    for band in bands:
+        fields = band.split(":")
+        if len(fields) != 3:
+            raise SystemExit(f"abstract_lef: cannot read the band {band}")
+        open_bands[fields[0]] = (float(fields[1]), float(fields[2]))
 
     kept = []
     layer = None
@@ -30,11 +43,20 @@ def main(source, target):
     for layer in COVERED:
         cover.append(f"    LAYER {layer} ;")
         cover.append(f"      RECT 0 0 {width} {height} ;")
+    for layer, (low, high) in open_bands.items():
+        if not 0 < low < high < float(height):
+            raise SystemExit(f"abstract_lef: band {layer} {low} to {high} um lies outside the partition")
+        cover.append(f"    LAYER {layer} ;")
+        cover.append(f"      RECT 0 0 {width} {low:.3f} ;")
+        cover.append(f"      RECT 0 {high:.3f} {width} {height} ;")
     Path(target).write_text(head + "\n  OBS\n" + "\n".join(cover + kept) + "\n  END\n" + tail)
 
-    metal5 = sum(1 for line in kept if "RECT" in line or "POLYGON" in line)
-    print(f"{target}: Metal1 to Metal4 covered, {metal5} shapes kept above")
+    above = sum(1 for line in kept if "RECT" in line or "POLYGON" in line)
+    opened = ", ".join(f"{layer} open from {low} to {high} um" for layer, (low, high) in open_bands.items())
+    print(f"{target}: Metal1 to Metal4 covered{', ' + opened if opened else ''}, {above} shapes kept above")
 
 
 if __name__ == "__main__":
-    main(sys.argv[1], sys.argv[2])
+    if len(sys.argv) < 3:
+        raise SystemExit(__doc__)
+    main(sys.argv[1], sys.argv[2], sys.argv[3:])

@@ -194,6 +194,9 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--keep-out", nargs="*", default=[], metavar="CELL",
                         help="cells (glob patterns) whose outlines stay clear of fill on the layers that they use")
+    parser.add_argument("--keep-out-band", nargs="*", default=[], metavar="LAYER:Y0:Y1[:PITCH]",
+                        help="a band across the whole die, from Y0 to Y1 um, where LAYER gets no fill; "
+                             "with PITCH it repeats up the die")
     arguments = parser.parse_args()
 
     started = time.time()
@@ -215,11 +218,36 @@ def main():
     kept_cells = keep_out_cells(layout, top, arguments.keep_out)
     front_end_free = die - device_outlines - kept_cells[ACTIV.layer]
 
+    bands = {}
+    for band in arguments.keep_out_band:
+        fields = band.split(":")
+        names = {target.name: target.layer for target in TARGETS}
+        if len(fields) not in (3, 4) or fields[0] not in names:
+            fail(f"cannot read the keep-out band {band}")
+        try:
+            low, high, *pitch = (float(field) for field in fields[1:])
+        except ValueError:
+            fail(f"cannot read the keep-out band {band}")
+        region = bands.setdefault(names[fields[0]], db.Region())
+        step = pitch[0] if pitch else None
+        if step is not None and step <= high - low:
+            fail(f"keep-out band {band}: the pitch must exceed the band")
+        box = top.bbox()
+        while units(layout, low) < box.top:
+            region.insert(db.Box(box.left, units(layout, low), box.right, units(layout, high)))
+            if step is None:
+                break
+            low += step
+            high += step
+        print(f"keep-out band on {fields[0]}: {region.count()} boxes, {region.area() / die.area():.1%} of the die")
+
     holder = layout.create_cell(f"{arguments.top}_fill")
     counts = {}
     for target in TARGETS:
         step_started = time.time()
         room = die.sized(-units(layout, target.edge)) - kept_cells[target.layer]
+        if target.layer in bands:
+            room -= bands[target.layer]
         if target in (ACTIV, GATPOLY):
             room = room - device_outlines - blocked_area(layout, top, target, front_end_free)
         else:
