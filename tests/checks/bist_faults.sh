@@ -5,29 +5,8 @@
 set -u
 
 name=bist_faults
-root=$(cd "$(dirname "$0")/../.." && pwd)
-build=${BUILD_DIR:-$root/build/checks}/$name
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-liberty=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 jobs=${JOBS:-3}
-
-fail() {
-  echo "FAIL $name: $1"
-  exit 1
-}
-
-mkdir -p "$build"
-
-# The kit's flops have no delay on Q, so in a netlist a flop behind a
-# deeper clock buffer would see its neighbour's new value in the same
-# step. A copy with 0.1 ns on Q is simulated instead.
-delayed_cells=$build/sg13g2_stdcell_delayed.v
-sed 's/buf (Q, int_fwire_IQ);/buf #0.1 (Q, int_fwire_IQ);/' "$cells/sg13g2_stdcell.v" > "$delayed_cells"
-grep -q 'buf #0.1 (Q, int_fwire_IQ);' "$delayed_cells" || fail "the kit's flop models no longer have the expected Q buffer"
-cd "$root" || fail "no repository root"
-
-macros="$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_512x16_c2_bm_bist.v"
+. "$(dirname "$0")/netlist_setup.sh"
 
 # macros by BIST_FAIL bit
 paths=(u_profile_engine.u_range.u_macro u_profile_engine.u_template.u_macro
@@ -38,38 +17,6 @@ for pair in 0 1 2 3; do
     paths+=("u_pair$pair.g_t2b_memory[$part].u_memory.u_macro")
   done
 done
-
-# design under test
-if [ $# -eq 0 ]; then
-  label=rtl
-  files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-    || fail "cannot read design.json"
-
-  # Icarus rejects parts of the RTL, so Yosys elaborates it first without
-  # optimisation and without its concurrent assertions
-  design=$build/rtl_elaborated.v
-  yosys -q -l "$build/elaborate.log" -p "
-    read_verilog -lib -DFUNCTIONAL $macros
-    read_liberty -lib $liberty
-    read_slang --ignore-assertions $files
-    hierarchy -check -top yerres_sgm
-    proc
-    memory -nomap
-    bwmuxmap
-    opt_clean
-    write_verilog -noattr $design" > /dev/null 2>&1 \
-    || fail "yosys elaboration failed, see $build/elaborate.log"
-  design_files=$design
-else
-  label=netlist
-  design_files="$*"
-  for netlist in "$@"; do
-    [ -f "$netlist" ] || fail "no netlist $netlist"
-  done
-  if grep -qh '^ *sgm_pair ' "$@" && ! grep -qh '^module sgm_pair\b' "$@"; then
-    fail "sgm_pair is instantiated but not defined, give the partition netlist too"
-  fi
-fi
 
 # memory model with a fault site
 # The kit's model is copied here, never into the repository. Reads go
