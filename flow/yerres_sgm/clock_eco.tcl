@@ -77,18 +77,28 @@ proc clock_eco_report {label corners errors} {
 clock_eco_report "routed, trims [dict values $trims], chain $chain" $corners $errors
 puts "clock_eco: one trim [join [lmap c $corners {format %.3f [dict get $trim_step $c]}] /] ns,\
   one chain buffer [join [lmap c $corners {format %.3f [dict get $chain_step $c]}] /] ns"
+# Both are the same cell: the small difference between the two measures
+# is wire, not a second ratio between the corners to play off, so both
+# take their mean (a search that kept them apart asked for 86 chain
+# buffers and 94 trims a partition for 0.04 ns on paper).
+foreach corner $corners {
+  set mean [expr {([dict get $trim_step $corner] + [dict get $chain_step $corner]) / 2}]
+  dict set trim_step $corner $mean
+  dict set chain_step $corner $mean
+}
 
 # The chain moves every partition against the top, a trim one partition:
 # for each chain length every partition takes the trim count with the
 # smaller worst error over the corners. A trim and a chain buffer are alike,
 # so adding one of each everywhere changes nothing: of the chain lengths
 # within 0.01 ns of the smallest worst error, the one with fewest buffers
-# stands.
+# added or removed stands, since each edit's delay is an estimate until
+# routed (437 new buffers once ended 0.38 ns from their estimate).
 set options {}
 for {set change [expr {-$chain}]} {$change <= 100} {incr change} {
   set worst 0.0
   set counts {}
-  set buffers [expr {$chain + $change}]
+  set buffers [expr {abs($change)}]
   foreach index {0 1 2 3} {
     set now [dict get $trims $index]
     set pick 0
@@ -106,7 +116,7 @@ for {set change [expr {-$chain}]} {$change <= 100} {incr change} {
     }
     dict set counts $index $pick
     set worst [expr {max($worst, $pick_error)}]
-    incr buffers [expr {$now + $pick}]
+    incr buffers [expr {abs($pick)}]
   }
   lappend options [list $worst $buffers $change $counts]
 }
