@@ -56,7 +56,7 @@ $(pair_stamps)/grt.hash: $(pair_stamps)/cts.hash FORCE
 $(pair_stamps)/route.hash: $(pair_stamps)/grt.hash FORCE
 	$(call hash,$(pair_route_inputs),$<)
 $(pair_stamps)/eco.hash: $(pair_stamps)/route.hash FORCE
-	$(call hash,flow/eco_extract.tcl flow/eco_timing.tcl flow/eco_route.tcl,$<)
+	$(call hash,flow/eco_extract.tcl flow/eco_timing.tcl flow/eco_route.tcl flow/eco_pins.tcl,$<)
 $(pair_stamps)/final.hash: $(pair_stamps)/eco.hash FORCE
 	$(call hash,$(pair_final_inputs),$<)
 $(pair_stamps)/views.hash: $(pair_stamps)/fill.hash FORCE
@@ -98,7 +98,10 @@ $(pair_stamps)/eco.done: $(pair_stamps)/eco.hash $(pair_stamps)/route.done
 	rm -f $(pair_results)/5_route.odb
 	$(pair_orfs) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract ECO_INPUT=5_route_base
 	$(pair_orfs) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_INPUT=5_route_base ECO_OUTPUT=5_route ECO_SETUP_MARGIN=0.3 ECO_HOLD_MARGIN=0.1
+	  ECO_INPUT=5_route_base ECO_OUTPUT=5_route_timing ECO_SETUP_MARGIN=0.3 ECO_HOLD_MARGIN=0.1
+	$(pair_orfs) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_extract ECO_INPUT=5_route_timing
+	$(pair_orfs) run RUN_SCRIPT=$(CURDIR)/flow/eco_pins.tcl RUN_LOG_NAME_STEM=5_5_eco \
+	  ECO_INPUT=5_route_timing ECO_OUTPUT=5_route
 	test -f $(pair_results)/5_route.odb
 	cp $< $@
 
@@ -216,7 +219,7 @@ $(top_stamps)/grt.hash: $(top_stamps)/cts.hash FORCE
 $(top_stamps)/route.hash: $(top_stamps)/grt.hash FORCE
 	$(call hash,$(top_route_inputs),$<)
 $(top_stamps)/eco.hash: $(top_stamps)/route.hash FORCE
-	$(call hash,flow/eco_extract.tcl flow/eco_timing.tcl flow/eco_route.tcl flow/yerres_sgm/clock_eco.tcl \
+	$(call hash,flow/eco_extract.tcl flow/eco_timing.tcl flow/eco_route.tcl flow/eco_pins.tcl flow/yerres_sgm/clock_eco.tcl \
 	  flow/yerres_sgm/clock_edits.tcl,$<)
 $(top_stamps)/final.hash: $(top_stamps)/eco.hash FORCE
 	$(call hash,$(top_final_inputs),$<)
@@ -259,7 +262,10 @@ $(top_stamps)/eco.done: $(top_stamps)/eco.hash $(top_stamps)/route.done
 	  ECO_INPUT=5_route_base ECO_OUTPUT=5_route_clock
 	$(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_extract ECO_INPUT=5_route_clock
 	$(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_5_eco \
-	  ECO_INPUT=5_route_clock ECO_OUTPUT=5_route ECO_SETUP_MARGIN=0.3 ECO_HOLD_MARGIN=0.1
+	  ECO_INPUT=5_route_clock ECO_OUTPUT=5_route_timing ECO_SETUP_MARGIN=0.3 ECO_HOLD_MARGIN=0.1
+	$(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_extract ECO_INPUT=5_route_timing
+	$(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/eco_pins.tcl RUN_LOG_NAME_STEM=5_6_eco \
+	  ECO_INPUT=5_route_timing ECO_OUTPUT=5_route
 	test -f $(top_results)/5_route.odb
 	cp $< $@
 

@@ -1,0 +1,162 @@
+# last slew and capacitance misses on the routed database
+# After the timing ECO's reroute, a few pins can still be over their
+# limits on the extracted wires: a macro pin whose driver ended up far from
+# it, a macro output that drives a long wire, a port's buffer. Each case
+# gets the smallest change, on the pins the checks name:
+#   input pin over its slew limit, driver a buffer for it alone: the
+#     buffer moves beside the pin;
+#   other input pin over its slew limit: a buffer beside it, fed from the
+#     same net;
+#   output pin over its capacitance limit: a buffer beside it takes the
+#     loads, or, where the driver is a buffer of the kit, a stronger one.
+# The changed nets are routed again as in the timing ECO.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_INPUT).odb 5_route.sdc
+set ::clock_tree_built 1
+unset -nocomplain ::sdc_mode
+source $::env(YERRES_SDC)
+set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/eco_route.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+source $::env(FASTROUTE_TCL)
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
+global_route -start_incremental
+read_spef $::env(RESULTS_DIR)/$::env(ECO_INPUT).spef
+
+# pins the checks name
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set report [sta::redirect_string_end]
+set kind ""
+set misses {}
+foreach line [split $report \n] {
+  if {[regexp {^max slew} $line]} {
+    set kind slew
+  } elseif {[regexp {^max capacitance} $line]} {
+    set kind capacitance
+  } elseif {[regexp {^max fanout} $line]} {
+    set kind ""
+  } elseif {$kind ne "" && [regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> pin]} {
+    lappend misses [list $kind $pin]
+  }
+}
+puts "eco_pins: [llength $misses] pins over their limits"
+
+proc eco_pins_iterm {name} {
+  set cut [string last / $name]
+  if {$cut < 0} {
+    return NULL
+  }
+  # the report drops the escapes that the database's names keep
+  set inst_name [string range $name 0 [expr {$cut - 1}]]
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    return NULL
+  }
+  return [$inst findITerm [string range $name [expr {$cut + 1}] end]]
+}
+
+proc eco_pins_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc eco_pins_place_at {inst iterm} {
+  set box [$iterm getBBox]
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
+}
+
+set before [eco_snapshot]
+set serial 0
+set stronger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+foreach miss [lsort -unique $misses] {
+  lassign $miss kind name
+  set iterm [eco_pins_iterm $name]
+  if {$iterm eq "NULL"} {
+    puts "eco_pins: $name ($kind) is not an instance pin; left"
+    continue
+  }
+  set net [$iterm getNet]
+  if {$kind eq "slew" && [$iterm isInputSignal]} {
+    set driver [eco_pins_driver $net]
+    if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]
+        && [llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0} {
+      eco_pins_place_at [$driver getInst] $iterm
+      puts "eco_pins: $name ($kind): its driver [[$driver getInst] getName] moves beside it"
+      continue
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] eco_pin_buffer_$serial]
+    set new_net [odb::dbNet_create $block eco_pin_net_$serial]
+    $new_net setSigType [$net getSigType]
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $new_net
+    $iterm connect $new_net
+    eco_pins_place_at $buffer $iterm
+    puts "eco_pins: $name ($kind): eco_pin_buffer_$serial beside it"
+    incr serial
+  } elseif {$kind eq "capacitance" && [$iterm isOutputSignal]} {
+    set master [[$iterm getInst] getMaster]
+    if {[dict exists $stronger [$master getName]]} {
+      set next [dict get $stronger [$master getName]]
+      [$iterm getInst] swapMaster [$db findMaster $next]
+      puts "eco_pins: $name ($kind): [$master getName] becomes $next"
+      continue
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] eco_pin_buffer_$serial]
+    set new_net [odb::dbNet_create $block eco_pin_net_$serial]
+    $new_net setSigType [$net getSigType]
+    set loads {}
+    foreach other [$net getITerms] {
+      if {$other ne $iterm} {
+        lappend loads $other
+      }
+    }
+    set ports [$net getBTerms]
+    foreach load $loads {
+      $load disconnect
+      $load connect $new_net
+    }
+    foreach port $ports {
+      $port disconnect
+      $port connect $new_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $new_net
+    eco_pins_place_at $buffer $iterm
+    puts "eco_pins: $name ($kind): eco_pin_buffer_$serial beside it takes [llength $loads] loads"
+    incr serial
+  } else {
+    puts "eco_pins: $name ($kind) left"
+  }
+}
+
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    incr changed
+  }
+}
+if {$changed == 0} {
+  global_route -end_incremental
+  filler_placement $::env(FILL_CELLS)
+  orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
+  puts "eco_pins: nothing to change"
+  exit
+}
+eco_place_and_route $before $::env(ECO_OUTPUT)
