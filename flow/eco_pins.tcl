@@ -27,7 +27,9 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
-read_spef $::env(RESULTS_DIR)/$::env(ECO_INPUT).spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_INPUT)_$corner.spef
+}
 
 # pins the checks name
 sta::redirect_string_begin

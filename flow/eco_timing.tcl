@@ -29,8 +29,17 @@ global_route -start_incremental
 # a placement estimate misses the turns round the macros (a fanout buffer
 # sized on one drove 426 fF once routed).
 source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -global_routing
-read_spef $::env(RESULTS_DIR)/$::env(ECO_INPUT).spef
+# A second pass on a database that an ECO changed estimates the nets it
+# changes by placement: the stored global routes no longer reach every
+# pin of the cells the first pass moved (RSZ-0074).
+if {[info exists ::env(ECO_ESTIMATE)] && $::env(ECO_ESTIMATE) eq "placement"} {
+  estimate_parasitics -placement
+} else {
+  estimate_parasitics -global_routing
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_INPUT)_$corner.spef
+}
 proc eco_report {when} {
   puts [format "eco: %s setup %.3f ns, hold %.3f ns, slew %d, capacitance %d" $when \
     [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}] \
