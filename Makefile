@@ -262,7 +262,7 @@ $(top_stamps)/eco.done: $(top_stamps)/eco.hash $(top_stamps)/route.done
 	  ECO_INPUT=5_route_base ECO_OUTPUT=5_route_clock
 	$(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_extract ECO_INPUT=5_route_clock
 	$(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_5_eco \
-	  ECO_INPUT=5_route_clock ECO_OUTPUT=5_route_timing ECO_SETUP_MARGIN=0.3 ECO_HOLD_MARGIN=0.1
+	  ECO_INPUT=5_route_clock ECO_OUTPUT=5_route_timing ECO_SETUP_MARGIN=0.3 ECO_HOLD_MARGIN=0.1 ECO_ESTIMATE=placement
 	$(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_extract ECO_INPUT=5_route_timing
 	$(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/eco_pins.tcl RUN_LOG_NAME_STEM=5_6_eco \
 	  ECO_INPUT=5_route_timing ECO_OUTPUT=5_route

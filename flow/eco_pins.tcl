@@ -9,7 +9,9 @@
 #     same net;
 #   output pin over its capacitance limit: a buffer beside it takes the
 #     loads, or, where the driver is a buffer of the kit, a stronger one;
-#   a port register late on the clock: one level up the tree.
+#   a path that misses setup: a buffer after its slowest edge;
+#   an endpoint that misses hold: a delay cell ahead of it;
+#   port registers late on the clock: one level up the tree.
 # The changed nets are routed again as in the timing ECO.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT).odb 5_route.sdc
@@ -77,77 +79,62 @@ proc eco_pins_driver {net} {
   return NULL
 }
 
+# the next number free for this ECO's cells and nets, after earlier rounds'
+proc eco_pins_free {serial} {
+  set block [ord::get_db_block]
+  while {[$block findInst eco_pin_buffer_$serial] ne "NULL" || [$block findInst eco_hold_delay_$serial] ne "NULL"
+         || [$block findNet eco_pin_net_$serial] ne "NULL" || [$block findNet eco_hold_net_$serial] ne "NULL"} {
+    incr serial
+  }
+  return $serial
+}
+
 proc eco_pins_place_at {inst iterm} {
   set box [$iterm getBBox]
   $inst setLocation [$box xMin] [$box yMin]
   $inst setPlacementStatus PLACED
 }
 
-set before [eco_snapshot]
-set serial 0
-set stronger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
-foreach miss [lsort -unique $misses] {
-  lassign $miss kind name
-  set iterm [eco_pins_iterm $name]
-  if {$iterm eq "NULL"} {
-    puts "eco_pins: $name ($kind) is not an instance pin; left"
-    continue
+# setup and hold misses
+# On each path that misses setup, the output with the slowest edge over
+# 0.6 ns (a gate left driving a long wire) gets a buffer beside it that
+# takes its loads; each endpoint that misses hold gets a delay cell
+# beside it. Both are found before any change, while the timing is whole.
+set edge_limit 0.6
+set setup_drivers {}
+foreach path_end [sta::find_timing_paths -path_delay max -group_path_count 1000 -slack_max 0.0] {
+  set worst ""
+  set worst_slew $edge_limit
+  foreach pin [[$path_end path] pins] {
+    if {[sta::pin_direction $pin] ne "output" || [$pin is_top_level_port]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst_slew} {
+      set worst $iterm
+      set worst_slew $slew
+    }
   }
-  set net [$iterm getNet]
-  if {$kind eq "slew" && [$iterm isInputSignal]} {
-    set driver [eco_pins_driver $net]
-    if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]
-        && [llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0} {
-      eco_pins_place_at [$driver getInst] $iterm
-      puts "eco_pins: $name ($kind): its driver [[$driver getInst] getName] moves beside it"
-      continue
-    }
-    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] eco_pin_buffer_$serial]
-    set new_net [odb::dbNet_create $block eco_pin_net_$serial]
-    $new_net setSigType [$net getSigType]
-    $iterm disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $new_net
-    $iterm connect $new_net
-    eco_pins_place_at $buffer $iterm
-    puts "eco_pins: $name ($kind): eco_pin_buffer_$serial beside it"
-    incr serial
-  } elseif {$kind eq "capacitance" && [$iterm isOutputSignal]} {
-    set master [[$iterm getInst] getMaster]
-    if {[dict exists $stronger [$master getName]]} {
-      set next [dict get $stronger [$master getName]]
-      [$iterm getInst] swapMaster [$db findMaster $next]
-      puts "eco_pins: $name ($kind): [$master getName] becomes $next"
-      continue
-    }
-    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] eco_pin_buffer_$serial]
-    set new_net [odb::dbNet_create $block eco_pin_net_$serial]
-    $new_net setSigType [$net getSigType]
-    set loads {}
-    foreach other [$net getITerms] {
-      if {$other ne $iterm} {
-        lappend loads $other
-      }
-    }
-    set ports [$net getBTerms]
-    foreach load $loads {
-      $load disconnect
-      $load connect $new_net
-    }
-    foreach port $ports {
-      $port disconnect
-      $port connect $new_net
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $new_net
-    eco_pins_place_at $buffer $iterm
-    puts "eco_pins: $name ($kind): eco_pin_buffer_$serial beside it takes [llength $loads] loads"
-    incr serial
-  } else {
-    puts "eco_pins: $name ($kind) left"
+  if {$worst ne "" && ![dict exists $setup_drivers [[$worst getNet] getName]]} {
+    dict set setup_drivers [[$worst getNet] getName] [list $worst [format "setup %.3f ns at %s: %s (%.3f ns edge)" \
+      [expr {[$path_end slack] * 1e9}] [get_full_name [$path_end pin]] [[$worst getInst] getName] $worst_slew]]
+  }
+}
+set hold_ends {}
+foreach path_end [sta::find_timing_paths -path_delay min -group_path_count 1000 -slack_max 0.0] {
+  set pin [$path_end pin]
+  if {![$pin is_top_level_port]} {
+    lappend hold_ends [list [sta::sta_to_db_pin $pin] [format "hold %.3f ns at %s" [expr {[$path_end slack] * 1e9}] [get_full_name $pin]]]
   }
 }
 
+set before [eco_snapshot]
+set serial 0
+set stronger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 # port registers late on the clock
 # Where registers at ports see the clock more than ECO_PORT_SKEW after the
 # mean of all registers (sign-off holds them to 0.5 ns in func), the
@@ -265,6 +252,112 @@ if {[dict exists $clock_means slow]} {
     lappend moved_nets $feed $upper
     puts "eco_pins: port registers late on the clock: [$best getName] steps over [[$feeder getInst] getName]"
   }
+}
+
+foreach miss [lsort -unique $misses] {
+  lassign $miss kind name
+  puts "eco_pins: $name over its $kind limit"
+  set iterm [eco_pins_iterm $name]
+  if {$iterm eq "NULL"} {
+    puts "eco_pins: $name ($kind) is not an instance pin; left"
+    continue
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    puts "eco_pins: $name ($kind) is on no net; left"
+    continue
+  }
+  if {$kind eq "slew" && [$iterm isInputSignal]} {
+    set driver [eco_pins_driver $net]
+    if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]
+        && [llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0} {
+      eco_pins_place_at [$driver getInst] $iterm
+      puts "eco_pins: $name ($kind): its driver [[$driver getInst] getName] moves beside it"
+      continue
+    }
+    set serial [eco_pins_free $serial]
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] eco_pin_buffer_$serial]
+    set new_net [odb::dbNet_create $block eco_pin_net_$serial]
+    $new_net setSigType [$net getSigType]
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $new_net
+    $iterm connect $new_net
+    eco_pins_place_at $buffer $iterm
+    puts "eco_pins: $name ($kind): eco_pin_buffer_$serial beside it"
+    incr serial
+  } elseif {$kind eq "capacitance" && [$iterm isOutputSignal]} {
+    set master [[$iterm getInst] getMaster]
+    if {[dict exists $stronger [$master getName]]} {
+      set next [dict get $stronger [$master getName]]
+      [$iterm getInst] swapMaster [$db findMaster $next]
+      puts "eco_pins: $name ($kind): [$master getName] becomes $next"
+      continue
+    }
+    set serial [eco_pins_free $serial]
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] eco_pin_buffer_$serial]
+    set new_net [odb::dbNet_create $block eco_pin_net_$serial]
+    $new_net setSigType [$net getSigType]
+    set loads {}
+    foreach other [$net getITerms] {
+      if {$other ne $iterm} {
+        lappend loads $other
+      }
+    }
+    set ports [$net getBTerms]
+    foreach load $loads {
+      $load disconnect
+      $load connect $new_net
+    }
+    foreach port $ports {
+      $port disconnect
+      $port connect $new_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $new_net
+    eco_pins_place_at $buffer $iterm
+    puts "eco_pins: $name ($kind): eco_pin_buffer_$serial beside it takes [llength $loads] loads"
+    incr serial
+  } else {
+    puts "eco_pins: $name ($kind) left"
+  }
+}
+
+dict for {net_name entry} $setup_drivers {
+  lassign $entry worst text
+  set net [$worst getNet]
+  set serial [eco_pins_free $serial]
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] eco_pin_buffer_$serial]
+  set new_net [odb::dbNet_create $block eco_pin_net_$serial]
+  foreach other [$net getITerms] {
+    if {$other ne $worst} {
+      $other disconnect
+      $other connect $new_net
+    }
+  }
+  foreach port [$net getBTerms] {
+    $port disconnect
+    $port connect $new_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $new_net
+  eco_pins_place_at $buffer $worst
+  puts "eco_pins: $text drives eco_pin_buffer_$serial"
+  incr serial
+}
+foreach entry $hold_ends {
+  lassign $entry iterm text
+  set net [$iterm getNet]
+  set serial [eco_pins_free $serial]
+  set delay [odb::dbInst_create $block [$db findMaster sg13g2_dlygate4sd1_1] eco_hold_delay_$serial]
+  set new_net [odb::dbNet_create $block eco_hold_net_$serial]
+  $iterm disconnect
+  [$delay findITerm A] connect $net
+  [$delay findITerm X] connect $new_net
+  $iterm connect $new_net
+  eco_pins_place_at $delay $iterm
+  puts "eco_pins: $text: eco_hold_delay_$serial ahead of it"
+  incr serial
 }
 
 set changed [llength $moved_nets]
