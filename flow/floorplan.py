@@ -21,7 +21,7 @@ PARTITIONS = 4
 PARTITION_MARGIN_X = 4.8
 PARTITION_MARGIN_Y = 3.78
 TOP_MARGIN_X = 9.6
-TOP_MARGIN_Y = 7.56
+TOP_MARGIN_Y = 3.78
 
 # Placement adds repair buffers (5.6% of the cell area on the first
 # partition run), and the utilization targets bind the placed design.
@@ -204,8 +204,9 @@ def top(measured, out, block_lef):
         raise SystemExit(f"floorplan: unexpected macros {measured['macros']}")
     macro_area = sum(m[2] * m[3] for m in macros)
 
-    # two rows along the north edge over the partitions hold the pixel
-    # ports' buffers
+    # Two rows along the north edge over the partitions hold the pixel
+    # ports' buffers. They come out of the die margins, which are one row
+    # each, so that the die keeps its size at RTL freeze.
     core_height = block_height + PIXEL_STRIP
     cell_area = measured["cell_area_um2"] * PLACEMENT_GROWTH
     region_area = (cell_area + macro_area) / TOP_UTILIZATION
