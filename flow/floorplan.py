@@ -38,6 +38,12 @@ MIN_BAND_2 = 150.0
 BACK_TO_BACK_GAP = ROW_HEIGHT
 CORRIDOR = 20.0
 
+# The outline was derived at RTL freeze from the frozen netlist by the
+# utilization targets, and stays fixed from then on: a later netlist only
+# changes the utilization that the outline gives.
+PARTITION_CORE_AT_FREEZE = (1625.76, 1081.08)
+TOP_REGION_WIDTH_AT_FREEZE = 1161.12
+
 # Until the top is synthesized, the strip's height is planned with the top
 # logic of the specification's estimate: 222,000 um2 of cells and one
 # 512x16 and three 512x32 macros.
@@ -113,6 +119,9 @@ def partition(measured, out):
     core_height = up(max(strip_height(core_area, top_area), stack), ROW_HEIGHT)
     west_column = macro_width + HALO_SIDE
     core_width = up(max(core_area / core_height, west_column + 200.0), SITE_WIDTH)
+    print(f"partition core from the targets {core_width:.2f} x {core_height:.2f} um; "
+          f"at RTL freeze {PARTITION_CORE_AT_FREEZE[0]:.2f} x {PARTITION_CORE_AT_FREEZE[1]:.2f} um")
+    core_width, core_height = PARTITION_CORE_AT_FREEZE
     die_width = core_width + 2 * PARTITION_MARGIN_X
     die_height = core_height + 2 * PARTITION_MARGIN_Y
 
@@ -211,6 +220,9 @@ def top(measured, out, block_lef):
     cell_area = measured["cell_area_um2"] * PLACEMENT_GROWTH
     region_area = (cell_area + macro_area) / TOP_UTILIZATION
     region_width = up(max(region_area / core_height, banks[0][2] * 2 + 60.0), SITE_WIDTH)
+    print(f"top-logic region width from the target {region_width:.2f} um; "
+          f"at RTL freeze {TOP_REGION_WIDTH_AT_FREEZE:.2f} um")
+    region_width = TOP_REGION_WIDTH_AT_FREEZE
     pitch = up(block_width + CHANNEL, SITE_WIDTH)
     # a channel west of u_pair0 too, for the ties and the scan loop-back
     # at its west edge
