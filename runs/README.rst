@@ -164,3 +164,25 @@ partition and 284,470 um2 at the top.
      - 0 router
      - 
      - 56.4% final (top-logic region)
+   * - `pair-route-6 <pair-route-6.rst>`_
+     - sgm_pair
+     - d9445f6
+     - routed, ECO, GDS, sign-off OPEN
+     - -0.419 sign-off (+0.105 flow, unscaled)
+     - 
+     - -0.020 fast
+     - 0
+     - 0 router; sign-off drc not read
+     - 37,030 synthesized
+     - 
+   * - `top-route-4 <top-route-4.rst>`_
+     - yerres_sgm
+     - db53845
+     - routed, clock ECO; timing ECO stopped (DPL-0036)
+     - -0.746 before repair (flow, scaled)
+     - 
+     - 
+     - 0
+     - 0 router
+     - 
+     - 
