@@ -220,7 +220,7 @@ $(top_stamps)/route.hash: $(top_stamps)/grt.hash FORCE
 	$(call hash,$(top_route_inputs),$<)
 $(top_stamps)/eco.hash: $(top_stamps)/route.hash FORCE
 	$(call hash,flow/eco_extract.tcl flow/eco_timing.tcl flow/eco_route.tcl flow/eco_pins.tcl flow/yerres_sgm/clock_eco.tcl \
-	  flow/yerres_sgm/clock_edits.tcl,$<)
+	  flow/yerres_sgm/clock_edits.tcl flow/yerres_sgm/legalize.tcl,$<)
 $(top_stamps)/final.hash: $(top_stamps)/eco.hash FORCE
 	$(call hash,$(top_final_inputs),$<)
 $(top_stamps)/fill.hash: $(top_stamps)/final.hash FORCE

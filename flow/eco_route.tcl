@@ -5,6 +5,12 @@
 # resized cells makes room, detailed placement legalizes them, the nets
 # of new and moved cells lose their wires and are routed again, antenna
 # repair follows as after the first routing, and plain fill returns.
+# the level's own legalizer reach, where it has one
+set level_legalize $::env(FLOW_DIR)/$::env(DESIGN_NAME)/legalize.tcl
+if {[file exists $level_legalize]} {
+  source $level_legalize
+}
+
 proc eco_snapshot {} {
   set before {}
   foreach inst [[ord::get_db_block] getInsts] {
