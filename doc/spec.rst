@@ -495,7 +495,11 @@ use.
 
 Two rows along the north edge, above the partitions, hold the pixel ports'
 buffers, each right above its partition's pixel pins; their rails are fed
-from the channels' TopMetal1 straps.
+from the channels' TopMetal1 straps. The rows come out of the die margins,
+which are one row (3.78 um) north and south of the core, so the die keeps
+its outline at RTL freeze. The floorplan generator keeps that outline and
+prints the size that the targets would give for the current netlist beside
+it.
 
 The top-logic region has the range table and template along its north edge
 (R0, pins south) and both profile banks along its south edge (MX, pins north).
