@@ -10,8 +10,7 @@
 #   output pin over its capacitance limit: a buffer beside it takes the
 #     loads, or, where the driver is a buffer of the kit, a stronger one;
 #   a path that misses setup: a buffer after its slowest edge;
-#   an endpoint that misses hold: a delay cell ahead of it;
-#   port registers late on the clock: one level up the tree.
+#   an endpoint that misses hold: a delay cell ahead of it.
 # The changed nets are routed again as in the timing ECO.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT).odb 5_route.sdc
@@ -135,124 +134,7 @@ foreach path_end [sta::find_timing_paths -path_delay min -group_path_count 1000 
 set before [eco_snapshot]
 set serial 0
 set stronger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
-# port registers late on the clock
-# Where registers at ports see the clock more than ECO_PORT_SKEW after the
-# mean of all registers (sign-off holds them to 0.5 ns in func), the
-# highest tree buffer or clock gate above them that clocks only late port
-# registers steps over the buffer that feeds it: its clock input joins
-# that buffer's input net, one buffer delay earlier, for its branch alone.
-set port_skew [expr {[info exists ::env(ECO_PORT_SKEW)] ? $::env(ECO_PORT_SKEW) : 0.49e-9}]
 set moved_nets {}
-
-proc eco_pins_clock_input {inst} {
-  set name [[$inst getMaster] getName]
-  if {[string match sg13g2_buf_* $name]} {
-    return [$inst findITerm A]
-  } elseif {[string match sg13g2_*lgcp* $name]} {
-    return [$inst findITerm CLK]
-  }
-  return NULL
-}
-
-proc eco_pins_clock_output {inst} {
-  set name [[$inst getMaster] getName]
-  if {[string match sg13g2_buf_* $name]} {
-    return [$inst findITerm X]
-  } elseif {[string match sg13g2_*lgcp* $name]} {
-    return [$inst findITerm GCLK]
-  }
-  return NULL
-}
-
-# registers below a clock net, through tree buffers and clock gates
-proc eco_pins_sinks {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set output [eco_pins_clock_output $inst]
-    if {$output ne "NULL" && [eco_pins_clock_input $inst] eq $iterm} {
-      if {[$output getNet] ne "NULL"} {
-        lappend sinks {*}[eco_pins_sinks [$output getNet]]
-      }
-    } elseif {![string match clkload* [$inst getName]] && ![string match sg13g2_antenna* [[$inst getMaster] getName]]} {
-      lappend sinks [$inst getName]
-    }
-  }
-  return $sinks
-}
-
-lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
-if {[dict exists $clock_means slow]} {
-  set port_registers {}
-  foreach pin [concat [get_fanin -to [all_outputs] -startpoints_only -flat] \
-                      [get_fanout -from [all_inputs] -endpoints_only -flat]] {
-    if {![$pin is_top_level_port]} {
-      dict set port_registers [get_full_name [$pin instance]] 1
-    }
-  }
-  # late port registers, and those near it that may share a branch
-  set late {}
-  set near {}
-  dict for {pin corners} $clock_pins {
-    set name [[[sta::sta_to_db_pin $pin] getInst] getName]
-    if {![dict exists $corners slow] || ![dict exists $port_registers [get_full_name [$pin instance]]]} {
-      continue
-    }
-    set offset [expr {[dict get $corners slow] - [dict get $clock_means slow]}]
-    if {$offset > $port_skew} {
-      dict set late $name [sta::sta_to_db_pin $pin]
-    }
-    if {$offset > $port_skew - 0.05e-9} {
-      dict set near $name 1
-    }
-  }
-  set stepped {}
-  dict for {name iterm} $late {
-    set net [$iterm getNet]
-    set best NULL
-    while {$net ne "NULL"} {
-      set driver [eco_pins_driver $net]
-      if {$driver eq "NULL"} {
-        break
-      }
-      set inst [$driver getInst]
-      set input [eco_pins_clock_input $inst]
-      if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-        break
-      }
-      set all_near 1
-      foreach sink [eco_pins_sinks $net] {
-        if {![dict exists $near $sink]} {
-          set all_near 0
-          break
-        }
-      }
-      if {!$all_near} {
-        break
-      }
-      set best $inst
-      set net [$input getNet]
-    }
-    if {$best eq "NULL" || [dict exists $stepped [$best getName]]} {
-      continue
-    }
-    set input [eco_pins_clock_input $best]
-    set feed [$input getNet]
-    set feeder [eco_pins_driver $feed]
-    if {$feeder eq "NULL" || ![string match sg13g2_buf_* [[[$feeder getInst] getMaster] getName]]} {
-      continue
-    }
-    set upper [[[$feeder getInst] findITerm A] getNet]
-    $input disconnect
-    $input connect $upper
-    dict set stepped [$best getName] 1
-    lappend moved_nets $feed $upper
-    puts "eco_pins: port registers late on the clock: [$best getName] steps over [[$feeder getInst] getName]"
-  }
-}
 
 foreach miss [lsort -unique $misses] {
   lassign $miss kind name
