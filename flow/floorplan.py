@@ -260,6 +260,13 @@ def top(measured, out, block_lef):
         tcl += tcl_macro(label, x, y, orientation, halo_box(x, y, macro[2], macro[3], pins_south))
     (out / "macros.tcl").write_text("\n".join(tcl) + "\n")
 
+    # The banks stand one row above the south edge, too close to it for
+    # the stream's wires to pass under them.
+    stream_low = max(x + macro[2] for _, macro, x, _, orientation, _ in placement if orientation == "MX")
+    stream_low = up(stream_low + HALO_SIDE + 10.0, SITE_WIDTH)
+    if die_width - 20.0 - stream_low < 50.0:
+        raise SystemExit(f"floorplan: {die_width - 20.0 - stream_low:.2f} um east of the banks for the stream")
+
     # Each pixel pin stands right above its partition's own pin, so that
     # the wire is a short drop to the partition's edge.
     pins = ["# each pair's pixel port right above its partition's pins"]
@@ -271,8 +278,8 @@ def top(measured, out, block_lef):
                         f"-pin_size {{0.2 0.72}} -force_to_die_boundary")
     pins += [
         "",
-        "# stream at the east end of the south edge",
-        pin_constraint("bottom", die_width - 420.0, die_width - 20.0, ["m_axis_*"]),
+        "# stream at the east end of the south edge, east of the banks",
+        pin_constraint("bottom", stream_low, die_width - 20.0, ["m_axis_*"]),
         "",
         "# clock, resets, APB, BIST and test on the east edge",
         pin_constraint("right", y0 + 10.0, y0 + core_height - 10.0, [
