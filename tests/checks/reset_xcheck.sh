@@ -9,7 +9,7 @@ cycles=${CYCLES:-3000}
 . "$(dirname "$0")/netlist_setup.sh"
 
 # build and run
-if ! iverilog -g2012 -DFUNCTIONAL -o "$build/$label.vvp" -s reset_xcheck_tb \
+if ! iverilog -g2012 -DFUNCTIONAL -I tests/checks -o "$build/$label.vvp" -s reset_xcheck_tb \
     $design_files $macros "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     "$delayed_cells" "$cells/sg13g2_udp.v" \
     tests/checks/reset_xcheck_tb.sv > "$build/$label.build.log" 2>&1; then
