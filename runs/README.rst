@@ -186,3 +186,14 @@ partition and 284,470 um2 at the top.
      - 0 router
      - 
      - 
+   * - `pair-route-7 <pair-route-7.rst>`_
+     - sgm_pair
+     - e181875
+     - routed, ECO, GDS, sign-off OPEN
+     - setup passes (sign-off)
+     - 0.00 sign-off
+     - -0.049 slow, -0.003 fast (one endpoint)
+     - 0
+     - 0 (sign-off drc passes)
+     - 37,030 synthesized
+     - 54.2% placed, 60.5% final
