@@ -190,7 +190,7 @@ partition and 284,470 um2 at the top.
      - sgm_pair
      - e181875
      - routed, ECO, GDS, sign-off OPEN
-     - setup passes (sign-off)
+     - +0.158 sign-off
      - 0.00 sign-off
      - -0.049 slow, -0.003 fast (one endpoint)
      - 0

@@ -48,7 +48,7 @@ ECO and everything after it.
 
 Second build (7b), whole sign-off (``signoff run signoff/sgm_pair.toml
 --record``): **SIGNOFF OPEN**, 25 groups pass. Setup passes at every mode and
-corner for the first time, and so do drc, lvs, antenna, equiv, rtl, gatesim,
+corner for the first time (+0.158 ns at slow), and so do drc, lvs, antenna, equiv, rtl, gatesim,
 IR, coverage and mutants. Open:
 
 .. code-block:: text
