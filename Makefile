@@ -8,7 +8,7 @@ include flow/sgm_pair/keep_out.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all pair top pair-synth pair-floorplan pair-place pair-cts pair-grt pair-route pair-final \
-        pair-eco pair-views pair-scan pair-picture pair-abstract \
+        pair-eco pair-views pair-scan pair-picture pair-abstract top-picture \
         top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-fill \
         pair-fill pair-report top-report signoff ci clean FORCE
 
@@ -289,6 +289,10 @@ top-eco: $(top_stamps)/eco.done
 top-final: $(top_stamps)/final.done
 top-fill: $(top_stamps)/fill.done
 top: top-fill
+
+top-picture: $(top_stamps)/final.done
+	klayout -zz -rd gds=$(top_results)/6_final.gds -rd png=$(BUILD)/yerres_sgm.png -rd width=1400 \
+	  -r scripts/layout_picture.py
 
 top-report: $(top_stamps)/place.done
 	DESIGN_NAME=yerres_sgm PLACED_ODB=$(top_results)/3_place.odb YERRES_SDC=$(CURDIR)/constraints/yerres_sgm.sdc \
