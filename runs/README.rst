@@ -197,3 +197,14 @@ partition and 284,470 um2 at the top.
      - 0 (sign-off drc passes)
      - 37,030 synthesized
      - 54.2% placed, 60.5% final
+   * - `top-route-5 <top-route-5.rst>`_
+     - yerres_sgm
+     - e181875
+     - routed, clock ECO, ECO, merged, filled GDS
+     - +0.408 sign-off (+0.058 flat)
+     - 0.00 sign-off
+     - +0.068 sign-off (-0.137 flat)
+     - 0
+     - 0 router
+     - 17,505 synthesized
+     - 51.3% placed, 56.2% final (top-logic region)

@@ -14,16 +14,15 @@ twenty SRAM macros.
 
 ![yerres_sgm routed: four partitions on one pitch, then the top-logic region at the east end](doc/images/yerres_sgm_routed.png)
 
-The design is **not signed off**. Both levels are routed to GDS at full size
-and the top's GDS is merged with the partition and filled. The partition's
-last whole sign-off run (pair-route-5) is SIGNOFF OPEN: 25 groups pass and
-its three misses (setup and hold by small margins, clock-pin slew,
-electrical limits on a few pins) stand in `signoff/pending`. The top's
-whole run on its last layout (top-route-3) is SIGNOFF FAIL with 25 groups
-passing; every miss (setup and hold on one pixel input each, electrical
-limits and pixel-port buffers, DRC and LVS inside the partitions, levels)
-stands in `signoff/pending`, all but LVS as open items of the run (see the
-last section). The RTL is frozen (below).
+The design is **not signed off**. Both levels are rebuilt by `make` from
+an empty build folder to routed, filled GDS at full size, and the top's GDS
+merges the partition's own filled GDS. The partition's whole sign-off run
+(pair-route-7) is SIGNOFF OPEN: 25 groups pass, setup among them, and three
+misses on one pin or register each (hold, port skew, capacitance) stand in
+`signoff/pending`. The top's whole run (top-route-5) passes setup, hold,
+electrical limits, clocks, LVS and 20 more groups; its open items are
+listed in `signoff/pending` and under Open items below. The RTL is frozen
+(below).
 
 ![sgm_pair routed: T2B macros and line buffer in the west column, logic bands between them, logic column to the east](doc/images/sgm_pair_routed.png)
 
@@ -51,27 +50,29 @@ are estimates. Runs are described in [runs/README.rst](runs/README.rst).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup, slow corner | 8.680 ns, 5% OCV, 0.26 ns | `sgm_pair` -0.200 ns (8 endpoints, configuration wires across the macro stack); `yerres_sgm` -0.334 ns on one pixel input (sign-off); +0.065 ns flat | pair-route-5, top-route-3, 0e24d56 |
-| Hold, every corner | 0.05 ns uncertainty | `sgm_pair` -0.025 ns on one BIST scan hop at fast; `yerres_sgm` -0.013 ns on one pixel input at fast (sign-off); -1.155 ns flat (pixel inputs of `u_pair3`) | pair-route-5; top-route-3 |
-| Clock arrival, partitions against the top | within 0.15 ns at every corner | partitions 2.46 to 0.07 ns before the top's registers at slow, 0.69 ns before to 0.04 ns after at fast (flat timing): the trims were counted on a trial route that made each trunk hop 1 ns | top-route-3 |
+| Core clock, setup, every mode and corner | 8.680 ns, 5% OCV, 0.26 ns | `sgm_pair` +0.158 ns at slow; `yerres_sgm` +0.408 ns at slow (sign-off, partitions by their views); +0.058 ns flat | pair-route-7, top-route-5, e181875 |
+| Hold, every corner | 0.05 ns uncertainty | `sgm_pair` -0.049 ns at slow on one SRAM BIST address pin; `yerres_sgm` +0.068 ns at fast (sign-off); -0.137 ns slow and -0.060 ns fast flat | pair-route-7, top-route-5 |
+| Clock arrival, partitions against the top | within 0.15 ns at every corner | -0.215 to +0.107 ns at slow (`u_pair0` early), -0.081 to +0.124 ns at fast (flat timing) | top-route-5 |
+| Port skew, partition | 0.5 ns | 0.749 ns at slow on one register behind the BIST clock gate | pair-route-7 |
 | Profiles per second per pair | at least 1,700 | 1,731 (bench `workload`, RTL) | signoff bench |
-| Partition cells | 17,000 planned, 34,000 ceiling | 37,030 after synthesis (sign-off figure synth_cells; `DISPARITIES` = 24) | pair-route-5 |
-| Top cells | 13,000 planned, 26,000 ceiling | 17,505 after synthesis (sign-off figure synth_cells) | top-route-3 |
-| Utilization, placed | 54% partition, 52% top logic | 53.9%, 51.6% | pair-route-5, top-route-3 |
-| Utilization, final | reported beside the placed figure | `sgm_pair` 60.2%; top-logic region 56.4% | pair-route-5, top-route-3 |
-| Outline | 7:1 strip, channels at most 50 um | 7923.04 x 1103.76 um (7.18:1 by the die, 7.15:1 by the target check's core), 40.32 um channels | top-route-3 |
-| Routing overflow, router DRC | none | 0 router violations at both levels, after the ECOs too | pair-route-5, top-route-3 |
-| Antenna | none | `sgm_pair` passes (ECO repairs after its reroute); top passes | pair-route-5, top-route-3 |
-| Spares within 150 um of every cell | about 1% of cell area | `sgm_pair` 1.07%, 135.6 um; top: one hold buffer in a channel 172.9 um away | pair-route-5, top-route-3 |
-| Decap or fill in every free site | 100% | 100% at both levels (33,034 and 48,677 decap cells) | pair-route-5, top-route-3 |
-| Power, bench workload | | `sgm_pair` 66.2 mW; `yerres_sgm` passes (partition power from its view only, an estimate) | pair-route-5, top-route-3 |
-| Static IR drop | 0.6% partition, 1.0% top | sign-off's IR check passes on the partition; top passes at six TopMetal2 taps per rail | pair-route-5, top-route-3 |
-| DRC, LVS | clean | `sgm_pair` clean (density on its filled copy), LVS passes; top: DRC breaks only metal1_pin's 5 nm grid inside the kit's 256x64 SRAM cells nested in the partitions (main rules, 62 minutes), LVS 12 of 13 items (the partition's inside is not taken as verified, R14) | pair-route-5, top-route-3 |
-| Scan shift through every chain | passes | `sgm_pair` 8 chains, 0 errors; top chains 0 to 7, chains 0 to 3 through four partitions, pass | pair-route-5, top-route-3 |
-| Gate simulation | every run passes | 22 of 22 at both levels | pair-route-5, top-route-3 |
-| RTL against the final netlist | proved | `sgm_pair` passes (59 of 15,386 points on random cycles, behind constant lanes that synthesis removes); `yerres_sgm` passes (registers kept apart in synthesis) | pair-route-5, top-route-3 |
-| Bench coverage, lines and branches | 90% | passes at both levels (`sgm_pair` 99.7% and 99.4%) | signoff coverage |
-| Mutants caught, all and control | 85% and 70% | passes at both levels | signoff mutants |
+| Partition cells | 17,000 planned, 34,000 ceiling | 37,030 after synthesis (sign-off figure synth_cells; `DISPARITIES` = 24) | pair-route-7 |
+| Top cells | 13,000 planned, 26,000 ceiling | 17,505 after synthesis (sign-off figure synth_cells) | top-route-5 |
+| Utilization, placed | 54% partition, 52% top logic | 54.2%, 51.3% in the outline frozen at 53.9% and 51.6% | pair-route-7, top-route-5 |
+| Utilization, final | reported beside the placed figure | `sgm_pair` 60.5%; top-logic region 56.2% | pair-route-7, top-route-5 |
+| Outline | 7:1 strip, channels at most 50 um | 7923.04 x 1103.76 um (7.18:1), 40.32 um channels, as frozen | top-route-5 |
+| Routing overflow, router DRC | none | no overflow and 0 router violations at both levels, after the ECOs too | pair-route-7, top-route-5 |
+| Antenna | none | passes at both levels | pair-route-7, top-route-5 |
+| Spares within 150 um of every cell | about 1% of cell area | `sgm_pair` 1.03%, 139.0 um; top 1.41%, 139.2 um | pair-route-7, top-route-5 |
+| Decap or fill in every free site | 100% | 100% at both levels (32,085 and 50,836 decap cells) | pair-route-7, top-route-5 |
+| Power, bench workload | | `sgm_pair` 66.1 mW; `yerres_sgm` passes (each partition counted at its own run's figure, an estimate) | pair-route-7, top-route-5 |
+| Static IR drop | 0.6% partition, 1.0% top | passes at both levels, the top at six TopMetal2 taps per rail | pair-route-7, top-route-5 |
+| DRC, LVS | clean | `sgm_pair` DRC and LVS pass on its filled GDS; top LVS passes with the partition taken from its own run; top DRC: see Open items | pair-route-7, top-route-5 |
+| Scan shift through every chain | passes | `sgm_pair` 8 chains, 0 errors; top chains 0 to 7, chains 0 to 3 through four partitions, 0 errors | pair-route-7, top-route-5 |
+| Four-state reset, BIST fault injection | pass | both pass on the final netlists | top-route-5 |
+| Gate simulation | every run passes | 22 of 22 at both levels | pair-route-7, top-route-5 |
+| RTL against the final netlist | proved | passes at both levels | pair-route-7, top-route-5 |
+| Bench coverage, lines and branches | 90% | passes at both levels (`sgm_pair` 98.8% and 98.1% by its own bench) | pair-route-7 |
+| Mutants caught, all and control | 85% and 70% | passes at both levels | pair-route-7, top-route-5 |
 
 `DISPARITIES` is 24 rather than the planned 32: at 32 the partition had
 46,550 cells after synthesis, and 24 is the accepted value nearest the plan
@@ -101,9 +102,9 @@ global placement with its constraint and supply checks, and `signoff run
 | `make pair-abstract` | LEF and one Liberty view per corner of the placed partition, for the top's synthesis |
 | `make pair-grt`, `pair-route`, `pair-eco`, `pair-final` | global route, detailed route, timing ECO on the routed database (slew, capacitance, setup and hold on extracted parasitics, antenna repair after its reroute), GDS |
 | `make pair-views` | the hand-off set in `build/views`: LEF, one Liberty view per corner (each in a session of its own), GDS, netlist, SPEF, mean clock latency per corner |
-| `make pair-fill` | the partition's separately filled GDS for its own density check |
-| `make pair-scan`, `pair-picture` | scan shift simulation; layout picture |
-| `make top-synth` to `top-final`, `top-fill` | `yerres_sgm` stages in `build/yerres_sgm`, on the views in `build/views`, to the merged GDS filled once over the whole die |
+| `make pair-fill` | the partition's filled GDS, clear of what the top draws over it; its sign-off judges it and the top merges it |
+| `make pair-scan`, `pair-picture`, `top-picture` | scan shift simulation; layout pictures |
+| `make top-synth` to `top-final`, `top-fill` | `yerres_sgm` stages in `build/yerres_sgm`, on the views in `build/views`, to the merged GDS, filled outside the partitions |
 | `make signoff` | every level from its sources to a filled GDS, then `scripts/signoff_all.sh`: `signoff run` of both levels, flat timing, scan shift of both levels, four-state reset and BIST fault injection on the final netlists, layout targets placed and final, spare and fill checks; prints where each stands |
 | `make pair-report`, `top-report` | placed timing, utilization and congestion |
 
@@ -127,37 +128,28 @@ everything that is generated.
 
 ## Open items
 
-Each miss of a sign-off run is listed in `signoff/pending` with its figure.
+Each miss of a sign-off run is listed in `signoff/pending` with its figure,
+and so is each miss of the project's own checks (under a key without a
+colon).
 
-- Top clock balance (R10): the trims of the clock trunk and the top's delay
-  chain are counted on a trial global route, which made each 1675 um trunk
-  hop 1 ns; routed, the hops are far quicker, so in the flat timing of
-  top-route-3 the partitions see the clock 2.46 to 0.07 ns before the top's
-  registers at slow (0.69 before to 0.04 after at fast), and pixel inputs
-  and chain hops miss hold by up to 1.155 ns. Next: set the trims and the
-  chain in a clock ECO on the routed database from extracted parasitics.
-  A wide-wire rule on the trunk balanced the trial route to 0.05 ns but
-  left detailed routing with 80 or more violations.
-- Partition: setup -0.200 ns on configuration wires across the macro stack,
-  hold -0.025 ns on one BIST scan hop, clock-pin slew 443 ps on 9 pins whose
-  leaves turn round the macro stack once routed, and a few slew and
-  capacitance limits (pair-route-5). The timing ECO repairs on the flow's
-  extraction and still leaves these on the sign-off's.
-- Pixel ports: the top drives each partition's pixel pins straight from its
-  ports, where sign-off asks for a buffer at every switching port. A row
-  strip along the north edge for port buffers is the planned fix.
-- Spare groups at the top miss one hold buffer in a channel (172.9 um).
-- Four-state reset check: `scan_out[5:0]` are unknown after reset because
-  the chains end on flops without a reset; stitching should end each chain
-  on a flop with one.
-- Fill and levels (R14): the top must merge the very GDS that the
-  partition's own run judged, while the partition's density check needs
-  TopMetal2 (25% at least) that would collide with the top's straps, so the
-  partition's run judges a separately filled copy. The same gap keeps the
-  top's DRC from taking the partition as verified: the kit's 256x64 SRAM
-  cells inside the partitions then break metal1_pin's 5 nm grid. A fix is
-  a partition grid with TopMetal2 straps where the top's straps run.
+- Partition hold, port skew and capacitance (pair-route-7), one pin or
+  register each. The BIST clock gate's clock pin had a 0.915 ns edge once
+  routed; the timing ECO's buffer beside it is fed over the same long wire
+  and makes the registers behind the gate about 0.4 ns late (port skew
+  0.749 ns), and the delay cell that the pin ECO put ahead of the BIST
+  address fell 0.049 ns short. A flop was left driving a long wire (312 fF)
+  when its buffer moved beside an SRAM data input.
+- Clock arrival (R10): `u_pair0` sees the clock 0.215 ns before the top's
+  registers at slow; every partition is within 0.15 ns at fast. One count of
+  trim buffers per partition serves both corners only as far as wire and
+  cell delay scale alike. Three attempts (trims on a trial route, a wide
+  trunk rule, the routed clock ECO) have missed it; this is the best figure.
+- Flat timing also finds 14 drivers in each partition copy that the
+  partition's SPEF annotates only in part (10 allowed), all on nets the
+  partition's ECOs rerouted, and a worst hold of -0.137 ns at slow that was
+  not traced.
+- Levels: the partition's run is OPEN, not PASS, so the top cannot take it
+  as signed off.
+- Top DRC: see `signoff/pending` for the figure of the last run.
 - The top's power grid lacks Metal5 straps in the channels and top-logic
   region.
-- The flat timing reports 556 top nets without or with partial
-  parasitics; not yet traced.
