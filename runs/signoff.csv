@@ -14,16 +14,16 @@ sgm_pair,synth_cells,37030
 sgm_pair,timed_endpoints,31317
 sgm_pair,wire_length_um,2.2955e+06
 yerres_sgm,bench_profiles_per_second,1731
-yerres_sgm,cell_area_um2,441634
-yerres_sgm,core_area_um2,8.62732e+06
-yerres_sgm,die_area_um2,8.76817e+06
-yerres_sgm,excepted_endpoints,7182
+yerres_sgm,cell_area_um2,446437
+yerres_sgm,core_area_um2,8.66401e+06
+yerres_sgm,die_area_um2,8.74513e+06
+yerres_sgm,excepted_endpoints,7192
 yerres_sgm,exceptions,17
-yerres_sgm,hold_slack_ns,-0.012739
+yerres_sgm,hold_slack_ns,0.067509
 yerres_sgm,max_delays_ns,68.68
 yerres_sgm,period_ns,8.68
-yerres_sgm,power_mw,16.6337
-yerres_sgm,setup_slack_ns,-0.334428
+yerres_sgm,power_mw,280.295
+yerres_sgm,setup_slack_ns,0.40787
 yerres_sgm,synth_cells,17505
-yerres_sgm,timed_endpoints,26983
-yerres_sgm,wire_length_um,1.25808e+06
+yerres_sgm,timed_endpoints,26988
+yerres_sgm,wire_length_um,1.28246e+06

@@ -85,5 +85,8 @@ Whole sign-off run (``signoff run signoff/yerres_sgm.toml --record``):
 setup +0.408 ns at slow and hold +0.068 ns at fast, with each partition
 timed by its views; slack, electrical and LVS pass, so their pending rows
 from top-route-3 were removed (LVS now takes the partition from its own
-run, which passed LVS on the GDS that the top merges). The levels group
-fails because the partition's run is OPEN.
+run, which passed LVS on the GDS that the top merges). DRC passes on the
+merged, filled GDS (main rules, 36 minutes; the partition is taken from its
+own run, which passed drc), and its pending row was removed too. The
+verdict was SIGNOFF FAIL only on those four stale rows; levels stays open
+because the partition's run is OPEN. 25 groups pass.

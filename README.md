@@ -20,8 +20,10 @@ merges the partition's own filled GDS. The partition's whole sign-off run
 (pair-route-7) is SIGNOFF OPEN: 25 groups pass, setup among them, and three
 misses on one pin or register each (hold, port skew, capacitance) stand in
 `signoff/pending`. The top's whole run (top-route-5) passes setup, hold,
-electrical limits, clocks, LVS and 20 more groups; its open items are
-listed in `signoff/pending` and under Open items below. The RTL is frozen
+electrical limits, clocks, DRC, LVS and every other group but levels, which
+stays open while the partition's run is OPEN; its verdict was FAIL only on
+pending rows that no longer failed, which are now removed. Every open item
+is in `signoff/pending` and under Open items below. The RTL is frozen
 (below).
 
 ![sgm_pair routed: T2B macros and line buffer in the west column, logic bands between them, logic column to the east](doc/images/sgm_pair_routed.png)
@@ -66,7 +68,7 @@ are estimates. Runs are described in [runs/README.rst](runs/README.rst).
 | Decap or fill in every free site | 100% | 100% at both levels (32,085 and 50,836 decap cells) | pair-route-7, top-route-5 |
 | Power, bench workload | | `sgm_pair` 66.1 mW; `yerres_sgm` passes (each partition counted at its own run's figure, an estimate) | pair-route-7, top-route-5 |
 | Static IR drop | 0.6% partition, 1.0% top | passes at both levels, the top at six TopMetal2 taps per rail | pair-route-7, top-route-5 |
-| DRC, LVS | clean | `sgm_pair` DRC and LVS pass on its filled GDS; top LVS passes with the partition taken from its own run; top DRC: see Open items | pair-route-7, top-route-5 |
+| DRC, LVS | clean | `sgm_pair` DRC and LVS pass on its filled GDS; top DRC (main rules; sign-off runs the kit's extra rules only below 10,000 cells) and LVS pass with the partition taken from its own run | pair-route-7, top-route-5 |
 | Scan shift through every chain | passes | `sgm_pair` 8 chains, 0 errors; top chains 0 to 7, chains 0 to 3 through four partitions, 0 errors | pair-route-7, top-route-5 |
 | Four-state reset, BIST fault injection | pass | both pass on the final netlists | top-route-5 |
 | Gate simulation | every run passes | 22 of 22 at both levels | pair-route-7, top-route-5 |
@@ -150,6 +152,5 @@ colon).
   not traced.
 - Levels: the partition's run is OPEN, not PASS, so the top cannot take it
   as signed off.
-- Top DRC: see `signoff/pending` for the figure of the last run.
 - The top's power grid lacks Metal5 straps in the channels and top-logic
   region.
