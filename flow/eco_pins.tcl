@@ -34,12 +34,6 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_INPUT)_$corner.spef
 }
 
-# sram outputs with margin
-# Sign-off read 64.5 fF on an SRAM output that this stage left under the
-# macros' 64 fF, since the stage's own reroute moved its neighbours' wires
-# after the check. The outputs are held to 61 fF here.
-set_max_capacitance 0.061 [get_pins -of_objects [get_cells -filter "is_memory || is_macro"] -filter "direction == output"]
-
 # pins the checks name
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
@@ -55,6 +49,29 @@ foreach line [split $report \n] {
     set kind ""
   } elseif {$kind ne "" && [regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> pin]} {
     lappend misses [list $kind $pin]
+  }
+}
+
+# sram outputs with margin
+# The stage's own reroute moves neighbouring wires after this check, and
+# sign-off once read 64.5 fF on an SRAM output left just under the macros'
+# 64. Outputs over 60 fF at any corner count as misses here. The timer
+# applies instance pins' limits from the Liberty alone, so the margin is
+# read from each output's net.
+set cap_margin 60e-15
+foreach pin [get_pins -of_objects [get_cells -filter "is_memory || is_macro"] -filter "direction == output"] {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    continue
+  }
+  set worst 0
+  foreach scene [sta::scenes] {
+    set worst [expr {max($worst, [$net capacitance $scene max])}]
+  }
+  if {$worst > $cap_margin} {
+    puts [format "eco_pins: %s drives %.1f fF, over the %.0f fF margin" [get_full_name $pin] [expr {$worst * 1e15}] \
+      [expr {$cap_margin * 1e15}]]
+    lappend misses [list capacitance [get_full_name $pin]]
   }
 }
 puts "eco_pins: [llength $misses] pins over their limits"

@@ -121,6 +121,17 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
 }
 
+# places of cells drawn later
+# A caller may name places, in microns, where cells will stand that are
+# not placed yet, such as a clock spine in a channel; each counts as a cell.
+if {[info exists ::spare_later_places]} {
+  foreach place $::spare_later_places {
+    lassign $place x y
+    lappend cell_x [expr {round($x * $dbu)}]
+    lappend cell_y [expr {round($y * $dbu)}]
+  }
+}
+
 # grid pitch
 # A square grid reaches every point within its pitch over the square root
 # of two. Finer grids were tried and needed more groups, not fewer.

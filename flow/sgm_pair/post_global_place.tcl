@@ -57,6 +57,42 @@ if {[llength $below] > 0} {
 }
 puts "t2b read word: [llength $below] of 144 flops on a second clock gate below the stack"
 
+# registers at the macro outputs
+# Each SRAM output feeds one register alone. Global placement left some
+# of them up to 275 um from their pin, and the routed wire then loaded the
+# output with 64.5 fF against the macro's 64. Each such register moves
+# beside its pin, ahead of the clock gates, which follow their registers.
+set output_registers 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set loads {}
+    foreach other [$net getITerms] {
+      if {$other ne $iterm} {
+        lappend loads $other
+      }
+    }
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set register [[lindex $loads 0] getInst]
+    if {[$register findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    $register setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $register setPlacementStatus PLACED
+    incr output_registers
+  }
+}
+puts "macro outputs: $output_registers registers moved beside their pins"
+
 # clock gates with their registers
 # Global placement leaves a gate between its enable logic and its
 # registers, up to 1.2 mm from their centre, and the tree builder then
