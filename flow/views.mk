@@ -72,7 +72,7 @@ $(block_views)/sgm_pair_%.spef: $(pair_stamps)/views.done
 
 # timing views, each corner in a session of its own
 $(block_views)/yerres_sgm_%.lib: $(block_views)/yerres_sgm_%.spef $(block_views)/sgm_pair_%.lib \
-  flow/block_views.tcl constraints/yerres_sgm.sdc
+  flow/block_views.tcl flow/block_libraries.tcl constraints/yerres_sgm.sdc
 	mkdir -p $(block_checks)
 	BLOCK_CORNER=$* BLOCK_OUT=$@ BLOCK_ODB=$(top_results)/6_final.odb BLOCK_SPEF=$< \
 	  PARTITION_VIEWS=$(block_views) SRAM_MACROS="$(block_srams)" YERRES_SDC=$(CURDIR)/constraints/yerres_sgm.sdc \
@@ -90,7 +90,7 @@ define block_sdc
 	  PARTITION_VIEWS=$(block_views) SRAM_MACROS="$(block_srams)" BLOCK_SDC=$(CURDIR)/constraints/yerres_sgm_$(1).sdc $(2) \
 	  $(block_session) flow/block_sdc.tcl > $(block_checks)/sdc_$(1)_$*.log 2>&1
 endef
-block_sdc_inputs = $(block_views)/yerres_sgm_%.spef $(block_views)/sgm_pair_%.lib flow/block_sdc.tcl \
+block_sdc_inputs = $(block_views)/yerres_sgm_%.spef $(block_views)/sgm_pair_%.lib flow/block_sdc.tcl flow/block_libraries.tcl \
   constraints/yerres_sgm.sdc
 
 $(block_views)/yerres_sgm_func_%.sdc $(block_views)/yerres_sgm_%.latency: $(block_sdc_inputs) constraints/yerres_sgm_func.sdc
@@ -105,7 +105,7 @@ $(block_views)/yerres_sgm_shift_%.sdc: $(block_sdc_inputs) constraints/yerres_sg
 # Each constraint file is read back in a fresh timer session with nothing
 # but the netlist, the views and its corner's parasitics.
 $(block_checks)/yerres_sgm_%.checked: $(block_views)/yerres_sgm_%.sdc $(block_views)/yerres_sgm.v \
-  flow/block_sdc_check.tcl
+  flow/block_sdc_check.tcl flow/block_libraries.tcl
 	CHECK_CORNER=$(lastword $(subst _, ,$*)) CHECK_NETLIST=$(block_views)/yerres_sgm.v \
 	  CHECK_SPEF=$(block_views)/yerres_sgm_$(lastword $(subst _, ,$*)).spef CHECK_SDC=$< \
 	  CHECK_SLACK=$(block_checks)/yerres_sgm_$*.slack CHECK_WRITTEN=$(block_checks)/yerres_sgm_$*.flow.sdc \
