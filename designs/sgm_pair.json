@@ -70,7 +70,8 @@
       "+test=resets",
       "+test=bist",
       "+test=busy",
-      "+test=regs"
+      "+test=regs",
+      "+test=restart"
     ]
   },
   "spec": "doc/spec.rst",

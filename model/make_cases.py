@@ -115,12 +115,13 @@ def hash32(value):
     return h
 
 
-# edge rows move the stripe to columns 4 to 19, where the cost window still reaches past column 0
-def images(pair, frame, gap_rows=(), edge_rows=()):
+# edge rows move the stripe to columns 4 to 19, where the cost window still reaches past column 0;
+# deeper moves every disparity up, up to the top lanes
+def images(pair, frame, gap_rows=(), edge_rows=(), deeper=0):
     seed = 16 * pair + frame
     y = np.arange(ROWS)[:, None]
     u = np.arange(2 * COLUMNS)[None, :]
-    truth = 4 + (7 * y + 3 * seed) % 16
+    truth = 4 + deeper + (7 * y + 3 * seed) % 16
     stripe_column = 40 + (3 * y + 11 * seed) % 170
     stripe_column[list(edge_rows)] = 4 + y[list(edge_rows)] % 16
     stripe = np.where(u == stripe_column, 120, np.where(np.abs(u - stripe_column) == 1, 60, 0))
@@ -145,6 +146,8 @@ class FrameStimulus:
     start_of_frame: bool = True
     gap_rows: tuple = ()
     edge_rows: tuple = ()
+    deeper: int = 0
+    settings: PartitionConfig = None
 
 
 @dataclass
@@ -160,7 +163,7 @@ class Run:
 def pair_events(pair, stimuli, extra):
     cycles, starts, lines, lefts, rights = [], [], [], [], []
     for stimulus in stimuli:
-        left, right = images(pair, stimulus.index, stimulus.gap_rows, stimulus.edge_rows)
+        left, right = images(pair, stimulus.index, stimulus.gap_rows, stimulus.edge_rows, stimulus.deeper)
         for line in range(stimulus.lines):
             columns = stimulus.line_columns.get(line, COLUMNS)
             first = stimulus.start + stimulus.line_period * line
@@ -205,11 +208,13 @@ def pair_frames(run, pair, config):
             pair_input.disable(cycle)
 
     indices = {}
+    settings = {}
     for stimulus in run.frames[pair]:
         indices[stimulus.start] = stimulus.index
+        settings[stimulus.start] = stimulus.settings or config
     frames = []
     for frame in pair_input.frames:
-        results = frame_results(pair, frame, config)
+        results = frame_results(pair, frame, settings.get(frame.start, config))
         frames.append((indices.get(frame.start), frame, results))
     return frames
 
@@ -300,6 +305,8 @@ def write_expected(path, words):
 #   bist      0 (aborted after 401 words, the last one offered when BIST starts)
 #             discarded (frames 1, no header, no number)  1 (frames 2)  2 (frames 3)
 #   resets    0 (frames 0, cut by the core reset)  0 (frames 2 after reset)
+#   restart   0 (frames 0, partitions at their reset penalties)  1 (frames 1, P1 7, P2 40,
+#             disparities 8 to 23)
 #
 # make_cases.py prints the same table from the model and stops if any latency
 # assumption changes it.
@@ -350,6 +357,11 @@ def runs():
         resets_before[pair].append(FrameStimulus(1, F, lines=5))
     table.append(Run("resets_before", resets_before, 1.0))
     table.append(Run("resets_after", {pair: [FrameStimulus(2, 110000)] for pair in range(PAIRS)}, 1.0))
+
+    # the penalties change between the frames
+    changed = PartitionConfig(7, 40, UNIQUENESS, THRESHOLD, package_disparities())
+    restart = {pair: [FrameStimulus(0, 0), FrameStimulus(1, F + 2000, deeper=4, settings=changed)] for pair in range(PAIRS)}
+    table.append(Run("restart", restart, 1.0))
     return table
 
 

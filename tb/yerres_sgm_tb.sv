@@ -18,6 +18,7 @@ module yerres_sgm_tb;
   localparam int RUN_BIST = 8;
   localparam int RUN_BUSY = 9;
   localparam int RUN_REGS = 10;
+  localparam int RUN_RESTART = 11;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CTRL = 12'h004;
@@ -25,6 +26,7 @@ module yerres_sgm_tb;
   localparam logic [11:0] ADDR_BIST_FAIL = 12'h00C;
   localparam logic [11:0] ADDR_DROP_COUNT = 12'h018;
   localparam logic [11:0] ADDR_PROTO_COUNT = 12'h01C;
+  localparam logic [11:0] ADDR_PENALTY = 12'h020;
   localparam logic [11:0] ADDR_TABLE_ADDR = 12'h100;
   localparam logic [11:0] ADDR_TABLE_DATA = 12'h104;
   localparam logic [31:0] ID_VALUE = 32'h53474D01;
@@ -412,6 +414,11 @@ module yerres_sgm_tb;
     return run == RUN_GAP && pair == 1 && frame == 2 && y >= 60 && y <= 69;
   endfunction
 
+  // disparities up to the top lanes
+  function automatic bit deeper_frame(input int frame);
+    return run == RUN_RESTART && frame == 1;
+  endfunction
+
   // stripe near column 0, inside the reach of the cost window
   function automatic bit edge_row(input int pair, input int frame, input int y);
     return run == RUN_GAP && pair == 2 && frame == 1 && y >= 20 && y <= 39;
@@ -423,12 +430,13 @@ module yerres_sgm_tb;
     logic [31:0] seed;
     int disparity;
     int stripe_column;
-    logic [7:0] scene [276];
+    logic [7:0] scene [280];
     int stripe;
     logic [31:0] key;
 
     seed = 32'(16 * pair + frame);
     disparity = 4 + int'((32'(7 * y) + 32'd3 * seed) % 32'd16);
+    if (deeper_frame(frame)) disparity += 4;
     stripe_column = 40 + int'((32'(3 * y) + 32'd11 * seed) % 32'd170);
     if (edge_row(pair, frame, y)) stripe_column = 4 + y % 16;
     for (int u = 0; u < 256 + disparity; u++) begin
@@ -447,6 +455,7 @@ module yerres_sgm_tb;
   function automatic int frames_per_pair();
     case (run)
       RUN_SMOKE: return 2;
+      RUN_RESTART: return 2;
       RUN_WORKLOAD: return 4;
       RUN_BIST: return 4;
       RUN_REGS: return 0;
@@ -464,6 +473,7 @@ module yerres_sgm_tb;
   function automatic int frame_start(input int pair, input int frame);
     if (run == RUN_MISSING && pair == 0 && frame == 1) return -1;
     if (run == RUN_RESETS && frame == 2) return 110000;
+    if (run == RUN_RESTART && frame == 1) return FRAME + 2000;
     return offset(pair) + frame * FRAME;
   endfunction
 
@@ -954,6 +964,13 @@ module yerres_sgm_tb;
     $display("set 1 drained in %0d cycles from row 16 of frame 2", now() - 2 * FRAME - 16 * LINE);
   endtask
 
+  // other penalties between the frames after a restart
+  task automatic run_penalties();
+    wait_until_cycle(FRAME + 500);
+    apb_write_expect(ADDR_PENALTY, 32'h00002807, 1'b0);
+    check_configuration();
+  endtask
+
   // every register, no traffic
   task automatic run_regs();
     logic [11:0] unlisted [12] = '{12'h028, 12'h02C, 12'h03C, 12'h04C, 12'h07C, 12'h0A0,
@@ -1067,6 +1084,97 @@ module yerres_sgm_tb;
     wait_cycles(2000);
   endtask
 
+  // core reset alone
+  task automatic core_reset();
+    @(posedge clk);
+    #2 rst_n = 1'b0;
+    wait_cycles(20);
+    #2 rst_n = 1'b1;
+    reset_shadows();
+  endtask
+
+  // one row on every pixel port, and a back-to-back pair after column extra_after
+  task automatic send_row(input int frame, input int y, input bit sof, input int extra_after);
+    for (int p = 0; p < 4; p++) fill_row(p, frame, y);
+    for (int x = 0; x < 256; x++) begin
+      @(posedge clk);
+      for (int p = 0; p < 4; p++) begin
+        pix_valid[p] <= 1'b1;
+        pix_sol[p] <= x == 0;
+        pix_sof[p] <= sof && x == 0;
+        pix_data[p] <= row_data[p][x];
+      end
+      @(posedge clk);
+      for (int p = 0; p < 4; p++) begin
+        pix_valid[p] <= x == extra_after;
+        pix_sol[p] <= 1'b0;
+        pix_sof[p] <= 1'b0;
+        pix_data[p] <= 16'hFFFF;
+      end
+    end
+    @(posedge clk);
+    for (int p = 0; p < 4; p++) pix_valid[p] <= 1'b0;
+    wait_cycles(LINE - 513);
+  endtask
+
+  // Frames cut between rows and by a disable, then a core reset with the
+  // penalties away from their reset values, pixels while disabled, BIST from
+  // the pin in the first cycle after a second core reset, and a reload that
+  // leaves the penalties at their reset values for the first frame.
+  task automatic run_restart();
+    logic [31:0] status;
+    int started;
+
+    apb_file(0, 1'b0, 1'b0);
+    apb_write_expect(ADDR_PENALTY, 32'h00002809, 1'b0);
+    stall = 1'b1;
+
+    // frame cut between rows, then a frame with one error cut by a disable
+    for (int y = 0; y < 6; y++) send_row(5, y, y == 0, -1);
+    send_row(6, 0, 1'b1, -1);
+    send_row(6, 1, 1'b0, 100);
+    send_row(6, 2, 1'b0, -1);
+    apb_write_expect(ADDR_CTRL, 32'h0, 1'b0);
+    wait_cycles(3000);
+    apb_read_expect(ADDR_PROTO_COUNT, 32'h01010101, 32'hFFFFFFFF);
+    apb_write_expect(ADDR_CTRL, 32'hF, 1'b0);
+    wait_cycles(100);
+
+    // the reset disables every pair, so pixels must not reach the stream
+    core_reset();
+    stall = 1'b0;
+    stream_quiet = 1'b1;
+    wait_cycles(20);
+    for (int y = 0; y < 6; y++) send_row(7, y, y == 0, -1);
+    send_row(8, 0, 1'b1, -1);
+    wait_cycles(3000);
+    apb_read_expect(ADDR_CTRL, 32'h0, 32'hFFFFFFFF);
+    apb_read_expect(ADDR_PROTO_COUNT, 32'h0, 32'hFFFFFFFF);
+
+    // pin in the first cycle after the core's release, which its reset
+    // synchronizer gives on the second edge
+    core_reset();
+    wait_cycles(3);
+    #2 bist_start = 1'b1;
+    started = edges;
+    wait_cycles(10);
+    #2 bist_start = 1'b0;
+    while (bist_done !== 1'b1) begin
+      @(posedge clk);
+      if (edges > started + 12000) fail("BIST did not finish");
+    end
+    if (bist_pass !== 1'b1) fail("bist_pass low");
+    apb_read(ADDR_STATUS, status);
+    if (status[5:1] !== 5'b11000) fail($sformatf("STATUS 0x%08h after BIST", status));
+    apb_read_expect(ADDR_BIST_FAIL, 32'h0, 32'hFFFFFFFF);
+    stream_quiet = 1'b0;
+
+    for (int i = 0; i < setup_count; i++) begin
+      if (setup_words[2 * i][11:0] != ADDR_PENALTY) apb_write_expect(setup_words[2 * i][11:0], setup_words[2 * i + 1], 1'b0);
+    end
+    check_configuration();
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     case (test_name)
@@ -1081,6 +1189,7 @@ module yerres_sgm_tb;
       "bist": run = RUN_BIST;
       "busy": run = RUN_BUSY;
       "regs": run = RUN_REGS;
+      "restart": run = RUN_RESTART;
       default: begin
         fail("unknown test");
       end
@@ -1097,13 +1206,15 @@ module yerres_sgm_tb;
       traffic = 1'b1;
       run_regs();
     end else begin
-      apb_file(0, 1'b0, 1'b0);
+      if (run == RUN_RESTART) run_restart();
+      else apb_file(0, 1'b0, 1'b0);
       start_traffic();
       case (run)
         RUN_RESETS: run_resets();
         RUN_BIST: run_bist();
         RUN_BUSY: run_busy();
         RUN_WORKLOAD: run_workload();
+        RUN_RESTART: run_penalties();
         default: ;
       endcase
       wait_stream_end();
