@@ -43,7 +43,8 @@ finding; its current state is in the README.
        while the core is in reset; a ``pclk`` reset clears only the slave and
        the handshake; hold registers have no reset; no command before the
        partitions leave reset.
-     - ``resets``
+     - ``resets``, ``restart`` (core reset with every pair enabled and the
+       penalties changed)
    * - R4
      - BIST during frames broke the macro rule around ``A_BIST_EN`` and then
        streamed profiles from zeroed tables.
@@ -106,7 +107,8 @@ finding; its current state is in the README.
      - A set closes once its join window has expired and every frame that
        joined has ended; disabling a pair cuts its frame and sends its
        end-of-profile word once the pipeline is empty.
-     - ``busy`` (disable in mid-set, engine becomes idle)
+     - ``busy`` (disable in mid-set, engine becomes idle), ``restart``
+       (frame cut by a disable)
    * - R13
      - A frame cut short left old points in the bank beyond the cut, streamed
        as current.
@@ -114,7 +116,7 @@ finding; its current state is in the README.
      - The end-of-profile word carries the row count; the drain sends rows
        past it as absent.
      - ``busy`` (short frame after a full one in the same bank),
-       ``protocol``
+       ``protocol``, ``restart`` (frames cut between rows)
    * - R14
      - Partition fill on TopMetal2 and in the Metal5 corridor collides with
        the top's straps and clock wires in the merged layout.
