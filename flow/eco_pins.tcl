@@ -3,12 +3,13 @@
 # limits on the extracted wires: a macro pin whose driver ended up far from
 # it, a macro output that drives a long wire, a port's buffer. Each case
 # gets the smallest change, on the pins the checks name:
+#   output pin over its capacitance or slew limit: a buffer beside it
+#     takes the loads, or, where the driver is a buffer of the kit, a
+#     stronger one; its loads then need nothing more;
 #   input pin over its slew limit: a buffer beside it, fed from the same
 #     net (moving the driver instead left its own driver on the long
 #     wire); a clock pin is left to the tree, since a buffer there moves
 #     its arrival;
-#   output pin over its capacitance limit: a buffer beside it takes the
-#     loads, or, where the driver is a buffer of the kit, a stronger one;
 #   a path that misses setup: a buffer after its slowest edge;
 #   an endpoint that misses hold: a delay cell ahead of it, the smallest
 #     that leaves the endpoint 0.05 ns of slack.
@@ -73,6 +74,28 @@ foreach pin [get_pins -of_objects [get_cells -filter "is_memory || is_macro"] -f
       [expr {$cap_margin * 1e15}]]
     lappend misses [list capacitance [get_full_name $pin]]
   }
+}
+
+# pins near their slew limit
+# The stage's own reroute took an SRAM address from under its 0.38 ns at
+# fast to 0.385. A pin within 5% of its limit counts as a miss here. The
+# report is read in picoseconds for its digits.
+set_cmd_units -time ps
+sta::redirect_string_begin
+report_check_types -max_slew -max_count 2000
+set report [sta::redirect_string_end]
+set_cmd_units -time ns
+set near 0
+foreach line [split $report \n] {
+  if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \((MET|VIOLATED)\)} $line -> pin limit slew slack]
+      && $slack >= 0 && $slack < 0.05 * $limit} {
+    puts [format "eco_pins: %s at %.0f ps, within 5%% of its %.0f ps" $pin $slew $limit]
+    lappend misses [list slew $pin]
+    incr near
+  }
+}
+if {$near == 0 && ![regexp {Limit\s+Slew\s+Slack} $report]} {
+  error "eco_pins: no slew table in the report"
 }
 puts "eco_pins: [llength $misses] pins over their limits"
 
@@ -160,7 +183,20 @@ set serial 0
 set stronger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 set moved_nets {}
 
+# Drivers come first: a buffer beside a driver also mends the edge at its
+# loads, which then need no buffer of their own.
+set drivers_first {}
+set loads_after {}
 foreach miss [lsort -unique $misses] {
+  set iterm [eco_pins_iterm [lindex $miss 1]]
+  if {$iterm ne "NULL" && [$iterm isOutputSignal]} {
+    lappend drivers_first $miss
+  } else {
+    lappend loads_after $miss
+  }
+}
+set buffered_nets {}
+foreach miss [concat $drivers_first $loads_after] {
   lassign $miss kind name
   puts "eco_pins: $name over its $kind limit"
   set iterm [eco_pins_iterm $name]
@@ -173,8 +209,10 @@ foreach miss [lsort -unique $misses] {
     puts "eco_pins: $name ($kind) is on no net; left"
     continue
   }
-  if {$kind eq "slew" && [$iterm isInputSignal] && [$net getSigType] eq "CLOCK"} {
+  if {$kind eq "slew" && [$net getSigType] eq "CLOCK"} {
     puts "eco_pins: $name ($kind) is a clock pin; left"
+  } elseif {$kind eq "slew" && [$iterm isInputSignal] && [$net getName] in $buffered_nets} {
+    puts "eco_pins: $name ($kind): its driver has a buffer beside it now"
   } elseif {$kind eq "slew" && [$iterm isInputSignal]} {
     set serial [eco_pins_free $serial]
     set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] eco_pin_buffer_$serial]
@@ -187,7 +225,8 @@ foreach miss [lsort -unique $misses] {
     eco_pins_place_at $buffer $iterm
     puts "eco_pins: $name ($kind): eco_pin_buffer_$serial beside it"
     incr serial
-  } elseif {$kind eq "capacitance" && [$iterm isOutputSignal]} {
+  } elseif {$kind in {capacitance slew} && [$iterm isOutputSignal]} {
+    lappend buffered_nets [$net getName]
     set master [[$iterm getInst] getMaster]
     if {[dict exists $stronger [$master getName]]} {
       set next [dict get $stronger [$master getName]]
@@ -199,6 +238,7 @@ foreach miss [lsort -unique $misses] {
     set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] eco_pin_buffer_$serial]
     set new_net [odb::dbNet_create $block eco_pin_net_$serial]
     $new_net setSigType [$net getSigType]
+    lappend buffered_nets [$new_net getName]
     set loads {}
     foreach other [$net getITerms] {
       if {$other ne $iterm} {
