@@ -35,53 +35,12 @@ signoff_level() {
   tail -n 1 "$build/$1.verdict" | grep -q "^SIGNOFF PASS"
 }
 
-# a step in the background, collected later in the order of the steps
-declare -A background_pids
-background() {
-  local name="$1"
-  shift
-  if [ ${#selected[@]} -gt 0 ] && [[ ! " ${selected[*]} " =~ " $name " ]]; then
-    return
-  fi
-  echo "== $name (in the background)"
-  (
-    started=$SECONDS
-    if "$@" > "$build/$name.log" 2>&1; then
-      echo "PASS  $name  $((SECONDS - started)) s" > "$build/$name.status"
-    else
-      echo "FAIL  $name  $((SECONDS - started)) s, see $build/$name.log" > "$build/$name.status"
-    fi
-  ) &
-  background_pids[$name]=$!
-}
-
-collect() {
-  local name="$1"
-  if [ -z "${background_pids[$name]:-}" ]; then
-    return
-  fi
-  wait "${background_pids[$name]}"
-  local status
-  status=$(cat "$build/$name.status" 2>/dev/null || echo "FAIL  $name  no status, see $build/$name.log")
-  results+=("$status")
-  [[ "$status" == PASS* ]] || failed=$((failed + 1))
-  echo "== $name"
-  tail -n 3 "$build/$name.log"
-}
-
-openroad_check() {
-  local script="$1"
-  shift
-  env "$@" openroad -exit -no_init -threads 4 "$script"
-}
-
 selected=("$@")
 
-# the two levels side by side, 5 and 9 threads on 15 cores
-rm -f "$build"/*.status
-background sgm_pair-signoff signoff_level sgm_pair 5
-step yerres_sgm-signoff signoff_level yerres_sgm 9
-collect sgm_pair-signoff
+# The top's levels check reads the partition's finished run, so the
+# partition goes first.
+step sgm_pair-signoff signoff_level sgm_pair 14
+step yerres_sgm-signoff signoff_level yerres_sgm 14
 step flat-timing scripts/flat_timing.sh --output "$build/flat_timing"
 step sgm_pair-scan-shift python3 scripts/scan_shift.py "$pair/6_final.v" "$pair/scan_chains.txt" "$build/pair_scan"
 step yerres_sgm-scan-shift python3 scripts/top_scan_shift.py --pair-netlist build/views/sgm_pair.v --through \
