@@ -62,7 +62,7 @@ foreach line [split $report \n] {
 set cap_margin 60e-15
 foreach pin [get_pins -of_objects [get_cells -filter "is_memory || is_macro"] -filter "direction == output"] {
   set net [get_nets -quiet -of_objects $pin]
-  if {$net eq ""} {
+  if {$net eq "" || $net eq "NULL"} {
     continue
   }
   set worst 0
