@@ -60,7 +60,7 @@ foreach line [split $report \n] {
 # applies instance pins' limits from the Liberty alone, so the margin is
 # read from each output's net.
 set cap_margin 60e-15
-foreach pin [get_pins -of_objects [get_cells -filter "is_memory || is_macro"] -filter "direction == output"] {
+foreach pin [get_pins -of_objects [get_cells -filter "is_memory"] -filter "direction == output"] {
   set net [get_nets -quiet -of_objects $pin]
   if {$net eq "" || $net eq "NULL"} {
     continue
