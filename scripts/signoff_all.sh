@@ -29,15 +29,11 @@ step() {
   tail -n 3 "$build/$name.log"
 }
 
-# Only SIGNOFF PASS passes. The runs apply the release bars and write their
-# figures to runs/signoff.csv; SIGNOFF_BARS=work drops the release bars, so
-# that a pending miss reads OPEN.
-bars=(--release)
-if [ "${SIGNOFF_BARS:-release}" = work ]; then
-  bars=()
-fi
+# Only SIGNOFF PASS passes; OPEN lists its pending misses and counts as
+# failed. Each run writes its figures to runs/signoff.csv, which a release
+# run (signoff run --release) then compares.
 signoff_level() {
-  signoff run "signoff/$1.toml" --out "build/signoff/$1" -j "$2" "${bars[@]}" --record | tee "$build/$1.verdict"
+  signoff run "signoff/$1.toml" --out "build/signoff/$1" -j "$2" --record | tee "$build/$1.verdict"
   tail -n 1 "$build/$1.verdict" | grep -q "^SIGNOFF PASS"
 }
 
