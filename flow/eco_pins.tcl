@@ -12,7 +12,8 @@
 #     its arrival;
 #   a path that misses setup: a buffer after its slowest edge;
 #   an endpoint that misses hold: a delay cell ahead of it, the smallest
-#     that leaves the endpoint 0.05 ns of slack.
+#     that leaves the endpoint 0.05 ns of slack;
+#   a net whose extracted wires fall in parts: routed again.
 # The changed nets are routed again as in the timing ECO.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT).odb 5_route.sdc
@@ -178,10 +179,32 @@ foreach path_end [sta::find_timing_paths -path_delay min -group_path_count 1000 
   }
 }
 
+# nets read open
+# The router can leave a net whose extracted wires fall in two parts, with
+# some loads cut off from the driver and no router violation. Such a net is
+# routed again from scratch.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set report [sta::redirect_string_end]
+set open_nets {}
+set partial 0
+foreach line [split $report \n] {
+  if {[regexp {partially unannotated drivers} $line]} {
+    set partial 1
+  } elseif {$partial && [regexp {^ (\S+)$} $line -> driver]} {
+    set iterm [eco_pins_iterm $driver]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco_pins: partly annotated driver $driver is not an instance pin on a net"
+    }
+    lappend open_nets [$iterm getNet]
+    puts "eco_pins: [[$iterm getNet] getName] ($driver) is read in parts; routed again"
+  }
+}
+
 set before [eco_snapshot]
 set serial 0
 set stronger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
-set moved_nets {}
+set moved_nets $open_nets
 
 # Drivers come first: a buffer beside a driver also mends the edge at its
 # loads, which then need no buffer of their own.

@@ -230,3 +230,25 @@ partition and 284,470 um2 at the top.
      - 0 (sign-off drc passes)
      - 17,505 synthesized
      - 51.2% placed, 56.0% final (top-logic region)
+   * - `pair-route-9 <pair-route-9.rst>`_
+     - sgm_pair
+     - c3e51c9
+     - routed, ECO, filled GDS, sign-off stopped in mutants
+     - +0.169 sign-off
+     - 0.00 sign-off
+     - +0.080 sign-off
+     - 0
+     - 0 (slew open on 3 pins)
+     - 37,030 synthesized
+     - 61.5% final
+   * - `pair-route-10 <pair-route-10.rst>`_
+     - sgm_pair
+     - 67c67a9
+     - ECO again, filled GDS, release run passes but for the record
+     - +0.169 sign-off
+     - 0.00 sign-off
+     - +0.080 sign-off
+     - 0
+     - 0 (sign-off drc passes)
+     - 37,030 synthesized
+     - 61.5% final
