@@ -2,19 +2,19 @@ name,figure,value
 sgm_pair,bench_peak_from_ns,1.49597e+06
 sgm_pair,bench_peak_to_ns,1.51042e+06
 sgm_pair,bench_profiles_per_second,1731
-sgm_pair,cell_area_um2,706800
+sgm_pair,cell_area_um2,708050
 sgm_pair,core_area_um2,1.75758e+06
 sgm_pair,die_area_um2,1.78032e+06
-sgm_pair,excepted_endpoints,1322
+sgm_pair,excepted_endpoints,1330
 sgm_pair,exceptions,7
-sgm_pair,hold_slack_ns,0.024623
+sgm_pair,hold_slack_ns,0.079969
 sgm_pair,max_delays_ns,48.68
 sgm_pair,period_ns,8.68
-sgm_pair,power_mw,78.1706
-sgm_pair,setup_slack_ns,0.120124
+sgm_pair,power_mw,78.1395
+sgm_pair,setup_slack_ns,0.168511
 sgm_pair,synth_cells,37030
-sgm_pair,timed_endpoints,31313
-sgm_pair,wire_length_um,2.31173e+06
+sgm_pair,timed_endpoints,31317
+sgm_pair,wire_length_um,2.32654e+06
 yerres_sgm,bench_peak_from_ns,1.49597e+06
 yerres_sgm,bench_peak_to_ns,1.51042e+06
 yerres_sgm,bench_profiles_per_second,1731

@@ -113,10 +113,10 @@ each on its own threads (`CI_TOP_JOBS`, `CI_PAIR_JOBS` and `CI_FLOW_JOBS`,
 | whole run | `.ci/run` | | 1,782 s (29.7 min) | | 11 passed, 0 failed |
 
 At the default split (7, 4 and 4 threads), one run of `.ci/run` in a fresh
-clone of commit 87441f8 with an empty `HOME` took 760 s and ended `11
-passed, 0 failed`, while a sign-off run of the top shared the machine
-(flow lane 760 s: partition flow through placement 497 s, BIST fault
-injection 99 s; partition function 554 s; top function 519 s). The first
+clone of commit 9e186b5 with an empty `HOME`, at the lowest scheduling
+priority while a layout run shared the machine, took 847 s and ended `11
+passed, 0 failed` (flow lane: partition flow through placement 503 s, BIST
+fault injection 127 s; partition function 521 s; top function 581 s). The first
 time column is an earlier run with `CI_TOP_JOBS=2 CI_PAIR_JOBS=1
 CI_FLOW_JOBS=1`, the second each lane alone at 4 threads.
 
