@@ -176,27 +176,27 @@ clock, with 5% on-chip variation on cells and wires.
      - ``pclk`` mean register arrival (ns)
      - Run
    * - slow (1.08 V, 125 C)
-     - 6.732
-     - 0.875
-     - top-route-6
+     - 7.103
+     - 0.862
+     - top-route-7
    * - typical (1.20 V, 25 C)
-     - 4.529
-     - 0.559
-     - top-route-6
+     - 4.734
+     - 0.552
+     - top-route-7
    * - fast (1.32 V, -40 C)
-     - 3.293
-     - 0.379
-     - top-route-6
+     - 3.422
+     - 0.374
+     - top-route-7
 
 These are the figures of ``make views`` on the final layout (files
 ``yerres_sgm_CORNER.latency``). The timing views' clock-tree arcs are not an
-insertion delay to balance to, since on the same layout the slow view gives
+insertion delay to balance to, since on the layout of top-route-6 the slow view gave
 6.142 ns as its minimum clock-tree path and 3.777 ns as its maximum.
 
 The partitions' mean register arrivals lie within 0.15 ns of the top's
-except for ``u_pair3``, which sees the clock 0.178 ns late at slow and
-0.183 ns early at fast: -0.027 to +0.178 ns at slow and -0.183 to -0.005 ns
-at fast (top-route-6, flat timing of the top with its four partitions,
+except for ``u_pair0`` at slow (0.173 ns early) and ``u_pair3`` at fast
+(0.186 ns early): -0.173 to +0.101 ns at slow and -0.186 to -0.054 ns at
+fast (top-route-7, flat timing of the top with its four partitions,
 ``scripts/flat_timing.sh``). Setup and hold across the hierarchy pass in
 every mode at both corners in the same run.
 

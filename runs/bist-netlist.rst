@@ -13,6 +13,20 @@ is started from ``CTRL.BIST_START``, and after a core reset from
 ``STATUS`` showing done and not busy, and the same cycle count as without a
 fault. Every macro of the simulated design must have its row.
 
+bist-netlist on the final netlists (top-route-7, pair-route-10)
+---------------------------------------------------------------
+
+``make bist-netlist`` on the final netlists of top-route-7 (sha256
+560a4e76297c5b33) and pair-route-10 (``build/views/sgm_pair.v``,
+fd240ff64294fc4a). All 21 cases pass from both starts (670 s at 3 jobs), with
+the same cycle counts as on top-route-6:
+
+.. code-block:: text
+
+   cycles to bist_done: apb 5143 (from the CTRL write's setup phase), pin 5138 (from bist_start rising)
+   time: 670 s, 3 jobs, logs in .../build/bist_netlist
+   PASS bist_faults: 21 cases, each started from APB and from the pin
+
 bist-netlist on the final netlists (top-route-6, pair-route-8)
 --------------------------------------------------------------
 
