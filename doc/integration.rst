@@ -130,14 +130,14 @@ straps.
      - Value
      - Run
    * - power at peak (all four pairs in mid-frame while a set drains)
-     - 331.4 mW
-     - top-route-6, sign-off
+     - 331.9 mW
+     - top-route-7, sign-off
    * - current at peak, at 1.20 V
-     - 276 mA
-     - top-route-6, power over the typical supply
+     - 277 mA
+     - top-route-7, power over the typical supply
    * - static drop at peak, top level
-     - 5.0 mV (0.42%) on VDD, 5.4 mV (0.45%) on VSS
-     - top-route-6, sign-off
+     - 5.3 mV (0.44%) on VDD, 6.0 mV (0.50%) on VSS
+     - top-route-7, sign-off
 
 Clocks
 ------
@@ -410,8 +410,8 @@ Power
      - Run
    * - peak: all four pairs streaming while a set drains at full rate
        (the window of bench run ``workload`` from row 16 of frame 2)
-     - 331.4 mW
-     - top-route-6, sign-off
+     - 331.9 mW
+     - top-route-7, sign-off
    * - sustained: four frames per pair at the minimum periods, stream ready
        three cycles in four (bench run ``workload``)
      - 280.3 mW

@@ -37,6 +37,12 @@ signoff_level() {
   tail -n 1 "$build/$1.verdict" | grep -q "^SIGNOFF PASS"
 }
 
+openroad_check() {
+  local script="$1"
+  shift
+  env "$@" openroad -exit -no_init -threads 4 "$script"
+}
+
 selected=("$@")
 
 # The top's levels check reads the partition's finished run, so the

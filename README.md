@@ -14,17 +14,19 @@ twenty SRAM macros.
 
 ![yerres_sgm routed: four partitions on one pitch, then the top-logic region at the east end](doc/images/yerres_sgm_routed.png)
 
-The design is **not signed off**. Both levels are rebuilt by `make` from
-an empty build folder to routed, filled GDS at full size, and the top's GDS
-merges the partition's own filled GDS. The partition's whole sign-off run
-(pair-route-8) is SIGNOFF OPEN: 28 groups pass, setup, hold, clocks and DRC
-among them, and one SRAM output stands 0.5 fF over its 64 fF limit. The
-top's whole run (top-route-6) is SIGNOFF OPEN: 29 groups pass, DRC, LVS, IR drop, setup and hold among them, and only levels stays open while the partition's run is OPEN. Flat timing across the hierarchy
-passes setup and hold in every mode and corner with every driver annotated,
-and misses only the clock arrival target (u_pair3 0.183 ns from the top,
-0.15 allowed). Every open item is in `signoff/pending` and under Open items
-below. The RTL is frozen (below). The partition's layout is shown in
-[doc/images/sgm_pair_routed.png](doc/images/sgm_pair_routed.png).
+The partition `sgm_pair` is **signed off**: its whole run on pair-route-10
+reads SIGNOFF PASS, and its run with the release bars passes every check
+but the comparison with the figures recorded before it. The top level
+`yerres_sgm` is **not signed off**. Its run on top-route-7 (SIGNOFF FAIL, 28 groups pass; the pending row for the one miss was written after that run had started)
+fails only parasitics: the extraction reads one net of the top-logic region
+(`net8854`) in two parts, although LVS on the same GDS passes, so the layout
+joins it. Both levels are built by `make` to routed, filled GDS at full
+size, and the top's GDS merges the partition's own filled GDS. Flat timing
+across the hierarchy passes setup and hold in every mode and corner, and
+misses the clock arrival target (`u_pair0` 0.173 ns early at slow, `u_pair3` 0.186 ns early at fast, 0.15 allowed) and the full
+annotation of that one net. Every open item is in `signoff/pending` and
+under Open items below. The RTL is frozen (below). The partition's layout
+is shown in [doc/images/sgm_pair_routed.png](doc/images/sgm_pair_routed.png).
 
 ## RTL freeze and outline
 
@@ -50,30 +52,31 @@ are estimates. Runs are described in [runs/README.rst](runs/README.rst).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup, every mode and corner | 8.680 ns, 5% OCV, 0.26 ns | `sgm_pair` +0.120 ns at slow; `yerres_sgm` +0.335 ns at slow (sign-off, partitions by their views); +0.170 ns flat | pair-route-8 (328cc5b), top-route-6 (87441f8, flow of 70cd7d8 and 8ec3e41) |
-| Hold, every corner | 0.05 ns uncertainty | `sgm_pair` +0.025 ns; `yerres_sgm` +0.074 ns at fast (sign-off); +0.025 ns flat, inside each partition | pair-route-8, top-route-6 |
-| Clock arrival, partitions against the top | within 0.15 ns at every corner | -0.027 to +0.178 ns at slow, -0.183 to -0.005 ns at fast (`u_pair3` at both, flat timing) | top-route-6 |
-| Port skew, partition | 0.5 ns | passes | pair-route-8 |
-| Profiles per second per pair | at least 1,700 | 1,731 (bench `workload`, RTL) | pair-route-8 sign-off |
-| Partition cells | 34,000 expected (the limits' `cells`); sign-off's bar is 1.5 times that, 51,000 | 37,030 after synthesis (sign-off figure synth_cells; `DISPARITIES` = 24) | pair-route-8 |
-| Top cells | 26,000 expected (the limits' `cells`); sign-off's bar is 1.5 times that, 39,000 | 17,505 after synthesis (sign-off figure synth_cells) | top-route-6 |
-| Utilization, placed | 54% partition, 52% top logic | 54.2%, 51.2% in the outline frozen at 53.9% and 51.6% | pair-route-8, top-route-6 |
-| Utilization, final | reported beside the placed figure | `sgm_pair` 60.9%; top-logic region 56.0% | pair-route-8, top-route-6 |
-| Outline | 7:1 strip, channels at most 50 um | 7923.04 x 1103.76 um (7.18:1), 40.32 um channels, as frozen | top-route-6 |
-| Routing overflow, router DRC | none | no overflow without `-allow_congestion` and 0 router violations at both levels, after the ECOs too | pair-route-8, top-route-6 |
-| Antenna | none | passes at both levels | pair-route-8, top-route-6 |
-| Spares within 150 um of every cell | about 1% of cell area | `sgm_pair` 138.0 um; top 1.44% of cell area, 158.2 um at worst (one clock buffer in a channel, 150 allowed) | pair-route-8, top-route-6 |
-| Decap or fill in every free site | 100% | 100% at both levels (32,886 and 50,337 decap cells) | pair-route-8, top-route-6 |
-| Power at peak (all four pairs streaming while a set drains) | | `sgm_pair` 78.2 mW in the window of bench `workload`; `yerres_sgm` 331.4 mW (each partition counted at its own run's 78.2 mW, an estimate), 276 mA at 1.20 V | pair-route-8, top-route-6 |
-| Static IR drop at peak | 0.6% partition, 1.0% top | `sgm_pair` 0.15% VDD, 0.09% VSS; `yerres_sgm` 0.42% VDD, 0.45% VSS at six TopMetal2 taps per rail | pair-route-8, top-route-6 |
-| Capacitance, slew, fanout | Liberty limits | `sgm_pair` one SRAM output 64.5 fF against 64 at slow; `yerres_sgm` passes | pair-route-8, top-route-6 |
-| DRC, LVS | clean | `sgm_pair` DRC and LVS pass on its filled GDS; top DRC (main rules; sign-off runs the kit's extra rules only below 10,000 cells) and LVS pass on the merged, filled GDS with the partition taken from its own run | pair-route-8, top-route-6 |
-| Scan shift through every chain | passes | `sgm_pair` 8 chains, 0 errors; top chains 0 to 7, chains 0 to 3 through four partitions, 0 errors in 16,889 bits | pair-route-8, top-route-6 |
-| Four-state reset, BIST on the final netlists | pass | four-state reset passes; March C- passes fault-free and with one stuck cell in each of the 20 macros, exactly that macro failing, from APB and from the pin (`bist_done` after 5,143 and 5,138 cycles) | top-route-6 |
-| Gate simulation | every run passes | `sgm_pair` passes; `yerres_sgm` passes | pair-route-8, top-route-6 |
-| RTL against the final netlist | proved | `sgm_pair` passes; `yerres_sgm` passes | pair-route-8, top-route-6 |
-| Bench coverage, lines and branches | 90% | `sgm_pair` 98.8% and 98.1% by the top-level bench alone; `yerres_sgm` 98.7% and 97.8% by the top-level bench alone | pair-route-8, top-route-6 |
-| Mutants caught, all and control | 85% and 70% | `sgm_pair` 30 of 30 and 20 of 20 (80.0% by the top-level bench alone); `yerres_sgm` 27 of 30 and 20 of 20 (90.0% and 85.0% by the top-level bench alone) | pair-route-8, top-route-6 |
+| Core clock, setup, every mode and corner | 8.680 ns, 5% OCV, 0.26 ns | `sgm_pair` +0.169 ns at slow; `yerres_sgm` +0.220 ns at slow (sign-off, partitions by their views); +0.172 ns flat | pair-route-10 (67c67a9), top-route-7 (flow of 666854b) |
+| Hold, every corner | 0.05 ns uncertainty | `sgm_pair` +0.080 ns; `yerres_sgm` +0.087 ns (sign-off); +0.087 ns flat | pair-route-10, top-route-7 |
+| Clock arrival, partitions against the top | within 0.15 ns at every corner | -0.173 to +0.101 ns at slow, -0.186 to -0.054 ns at fast (`u_pair0` at slow and `u_pair3` at fast over 0.15) (flat timing) | top-route-7 |
+| Port skew, partition | 0.5 ns | 0.428 ns | pair-route-10 |
+| Profiles per second per pair | at least 1,700 | 1,731 (bench `workload`, RTL) | pair-route-10 sign-off |
+| Partition cells | 34,000 expected (the limits' `cells`); sign-off's bar is 1.5 times that, 51,000 | 37,030 after synthesis (sign-off figure synth_cells; `DISPARITIES` = 24) | pair-route-10 |
+| Top cells | 26,000 expected (the limits' `cells`); sign-off's bar is 1.5 times that, 39,000 | 17,505 after synthesis (sign-off figure synth_cells) | top-route-7 |
+| Utilization, placed | 54% partition, 52% top logic | 54.2%, 51.3% in the outline frozen at 53.9% and 51.6% | pair-route-10, top-route-7 |
+| Utilization, final | reported beside the placed figure | `sgm_pair` 61.0%; top-logic region 56.2% | pair-route-10, top-route-7 |
+| Outline | 7:1 strip, channels at most 50 um | 7923.04 x 1103.76 um (7.18:1), 40.32 um channels, as frozen | top-route-7 |
+| Routing overflow, router DRC | none | no overflow without `-allow_congestion` and 0 router violations at both levels, after the ECOs too | pair-route-10, top-route-7 |
+| Antenna | none | passes at both levels | pair-route-10, top-route-7 |
+| Spares within 150 um of every cell | about 1% of cell area | `sgm_pair` 1.01% of cell area, 136.9 um at worst; top 1.43%, 702.7 um at worst (one repair buffer in a channel, 150 allowed) | pair-route-10, top-route-7 |
+| Decap or fill in every free site | 100% | 100% at both levels (32,825 and 50,200 decap cells) | pair-route-10, top-route-7 |
+| Power at peak (all four pairs streaming while a set drains) | | `sgm_pair` 78.1 mW in the window of bench `workload`; `yerres_sgm` 331.9 mW (each partition counted at its own run's 78.1 mW, an estimate), 277 mA at 1.20 V | pair-route-10, top-route-7 |
+| Static IR drop at peak | 0.6% partition, 1.0% top | `sgm_pair` 0.074% VDD, 0.066% VSS; `yerres_sgm` 0.44% VDD, 0.50% VSS at six TopMetal2 taps per rail | pair-route-10, top-route-7 |
+| Capacitance, slew, fanout | Liberty limits | `sgm_pair` passes (worst SRAM output 13.7 fF against 64 at slow, worst slew `A_DIN[37]` 0.565 ns against 0.595); `yerres_sgm` passes | pair-route-10, top-route-7 |
+| Parasitics of every routed net | complete | `sgm_pair` passes; `yerres_sgm` one net (`net8854`) read in two parts, LVS passes | pair-route-10, top-route-7 |
+| DRC, LVS | clean | `sgm_pair` DRC and LVS pass on its filled GDS; top DRC (main rules; sign-off runs the kit's extra rules only below 10,000 cells) and LVS pass on the merged, filled GDS with the partition taken from its own run | pair-route-10, top-route-7 |
+| Scan shift through every chain | passes | `sgm_pair` 8 chains of 565 to 571 flops, 0 errors; top chains 0 to 7 through the four partitions, 0 errors | pair-route-10, top-route-7 |
+| Four-state reset, BIST on the final netlists | pass | four-state reset passes; March C- passes fault-free and with one stuck cell in each of the 20 macros, exactly that macro failing, from APB and from the pin (`bist_done` after 5,143 and 5,138 cycles) | top-route-7 |
+| Gate simulation | every run passes | `sgm_pair` passes; `yerres_sgm` passes | pair-route-10, top-route-7 |
+| RTL against the final netlist | proved | `sgm_pair` passes; `yerres_sgm` passes | pair-route-10, top-route-7 |
+| Bench coverage, lines and branches | 90% | `sgm_pair` 98.8% and 98.9% by the top-level bench alone; `yerres_sgm` 98.7% and 98.2% by the top-level bench alone | pair-route-10, top-route-7 |
+| Mutants caught, all and control | 85% and 70% | `sgm_pair` 30 of 30 and 18 of 20 by the top-level bench alone, which a release counts (30 and 20 of 20 with the extra benches); `yerres_sgm` 27 of 30 and 20 of 20 (27 of 30 and 17 of 20 by the top-level bench alone) | pair-route-10, top-route-7 |
 
 `DISPARITIES` is 24 rather than the planned 32: at 32 the partition had
 46,550 cells after synthesis, and 24 is the accepted value nearest the plan
@@ -136,8 +139,8 @@ but not at a release.
 
 | Level | Coverage, lines and branches | Mutants caught, all | Mutants caught, control |
 |---|---|---|---|
-| `sgm_pair` | 100.0% and 99.7% (98.8% and 98.1% by `yerres_sgm_tb` alone) | 30 of 30 | 20 of 20 |
-| `yerres_sgm` | 98.8% and 97.9% (98.7% and 97.8% by `yerres_sgm_tb` alone) | 27 of 30 | 20 of 20 |
+| `sgm_pair` | 100.0% and 99.7% (98.8% and 98.9% by `yerres_sgm_tb` alone) | 30 of 30 (30 by `yerres_sgm_tb` alone) | 20 of 20 (18) |
+| `yerres_sgm` | 98.8% and 98.3% (98.7% and 98.2% by `yerres_sgm_tb` alone) | 27 of 30 (27) | 20 of 20 (17) |
 
 The three survivors at the top are `u_access_crossing.acknowledge` without
 its reset, `u_pair2.slot_phase` inverted in the pixel input's bad-row count,
@@ -195,38 +198,37 @@ Each miss of a sign-off run is listed in `signoff/pending` with its figure,
 and so is each miss of the project's own checks (under a key without a
 colon).
 
-- Partition capacitance (pair-route-8): one SRAM output
-  (`g_t2b_memory[0].u_memory.u_macro/A_DOUT[62]`) drives 64.5 fF at slow
-  against its Liberty limit of 64. The pin ECO judged the net under the
-  limit before its own reroute, and the 61 fF margin it set on the macro
-  outputs was never applied, since the timer takes a pin's limit from its
-  Liberty alone. Two attempts have missed it; a third would compute each
-  macro output's load in the pin ECO itself, or place the registers that
-  SRAM outputs feed beside the pins.
-- Clock arrival (R10): `u_pair3` sees the clock 0.178 ns after the top's
-  registers at slow and 0.183 ns before them at fast (flat timing,
-  top-route-6), against 0.15. One trim count per spine leaf serves both
-  corners only as far as wire and cell delay scale alike. Four attempts
+- Top parasitics (top-route-7): the extraction, in sign-off and in the flow
+  alike, reads `net8854` (`place8855/X` to eight loads in the top-logic
+  region) in two parts, with three loads cut off from the driver at the
+  Metal2 junction (7062.72, 485.94) um. LVS on the same GDS passes, so the
+  layout joins the net, and the router reports no violation. The pin ECO
+  routed the net again from scratch and the new route meets the same
+  junction. The row in `signoff/pending` starts with `tool:`, and LVS is the
+  check that stands in for it. Flat timing names the same driver as partly
+  annotated.
+- Clock arrival (R10): the partitions see the clock -0.173 to +0.101 ns
+  from the top's registers at slow and -0.186 to -0.054 ns at fast (flat
+  timing, top-route-7), against 0.15. Their order reverses between the
+  corners, since each partition's branch has its own mix of wire and cell
+  delay and one trim count per spine leaf fits one corner. Four attempts
   (trims on a trial route, a wide trunk rule, the routed clock ECO, and the
-  clock ECO after the chain fix of top-route-6) have missed it; matched
+  clock ECO on corrected views in top-route-7) have missed it. Matched
   branches with equal buffer counts and equal wire from a common point were
-  not built.
-- The partition's timing views read hold 0.07 to 0.18 ns and setup up to
-  0.9 ns better than flat timing. Derated margins, a scaled SPEF per corner
-  and a real clock edge in `flow/abstract.tcl` brought them within 0.045 ns
-  on a routed top; they are not in this build, since a new view rebuilds
-  the top from its floorplan.
+  not built. Flat hold passes with +0.087 ns.
 - The top's power grid has Metal5 straps in the top-logic region, none in
   the channels: pdngen drops a channel strap that reaches one TopMetal1
   strap of its net, and the denser TopMetal1 that keeps them was not routed.
-- Spares: the clock return buffer `clk_top_return` in the channel between
-  `u_pair2` and `u_pair3` lies 158.2 um from the nearest spare group,
-  against 150 (top-route-6).
-- Levels: the partition's run is OPEN, not PASS, so the top's run stays
-  OPEN on levels.
-- Release 1.0 is not made: it waits for a `make signoff` from a clean
-  checkout and `signoff run --release` at each level.
-- Mutants by the top-level bench alone are 80.0% at the partition level,
-  under the 85% that `signoff run --release` requires; the extra benches
-  bring it to 30 of 30. Three mutants at the top survive with a written
-  argument, not a proof (doc/verification.rst).
+- Spares: the repair buffer `wire10258` in the channel between `u_pair0` and
+  `u_pair1` lies 702.7 um from the nearest spare group, against 150
+  (top-route-7). The groups now reach the clock spine's places in the
+  channels, which top-route-6 missed by 8.2 um, but not buffers that repair
+  adds in a channel after the groups are placed.
+- Release 1.0 is not made. It needs one `make signoff` in a clean checkout
+  with an empty build folder, then `signoff run --release` at each level.
+  The layouts above were built by `make` (the partition from an empty
+  folder at c3e51c9, its ECO stage again at 67c67a9), and the top's pin ECO,
+  final and fill steps were run by hand with the Makefile's command lines
+  after two fixes to that step (runs/top-route-7.rst).
+- Three mutants at the top survive with a written argument, not a proof
+  (doc/verification.rst).
