@@ -244,7 +244,7 @@ partition and 284,470 um2 at the top.
    * - `pair-route-10 <pair-route-10.rst>`_
      - sgm_pair
      - 67c67a9
-     - ECO again, filled GDS, release run passes but for the record
+     - ECO again, filled GDS, sign-off PASS, release run PASS
      - +0.169 sign-off
      - 0.00 sign-off
      - +0.080 sign-off

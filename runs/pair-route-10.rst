@@ -52,8 +52,13 @@ Sign-off
 ``signoff run signoff/sgm_pair.toml --release -j 6`` on this layout, with
 the pending row ``sgm_pair:electrical`` removed: every check passed but
 ``record``, whose figure ``excepted_endpoints`` read 1,330 against the 1,322
-recorded for pair-route-8. ``make signoff`` runs each level with
-``--record`` as well, which renews the file.
+recorded for pair-route-8. After the whole run with ``--record`` (SIGNOFF
+PASS, 28 groups) had renewed ``runs/signoff.csv``, a second run with
+``--release`` read **SIGNOFF PASS**, 29 groups, record among them:
+
+.. code-block:: text
+
+   SIGNOFF PASS sgm_pair: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
 .. list-table::
    :header-rows: 1

@@ -15,8 +15,8 @@ twenty SRAM macros.
 ![yerres_sgm routed: four partitions on one pitch, then the top-logic region at the east end](doc/images/yerres_sgm_routed.png)
 
 The partition `sgm_pair` is **signed off**: its whole run on pair-route-10
-reads SIGNOFF PASS, and its run with the release bars passes every check
-but the comparison with the figures recorded before it. The top level
+reads SIGNOFF PASS, and so does its run with the release bars
+(`signoff run signoff/sgm_pair.toml --release`). The top level
 `yerres_sgm` is **not signed off**. Its run on top-route-7 (SIGNOFF FAIL, 28 groups pass; the pending row for the one miss was written after that run had started)
 fails only parasitics: the extraction reads one net of the top-logic region
 (`net8854`) in two parts, although LVS on the same GDS passes, so the layout
