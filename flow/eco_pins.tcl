@@ -13,7 +13,8 @@
 #   a path that misses setup: a buffer after its slowest edge;
 #   an endpoint that misses hold: a delay cell ahead of it, the smallest
 #     that leaves the endpoint 0.05 ns of slack;
-#   a net whose extracted wires fall in parts: routed again.
+#   a net whose extracted wires fall in parts: its paths stored again
+#     from the driver.
 # The changed nets are routed again as in the timing ECO.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT).odb 5_route.sdc
@@ -180,9 +181,10 @@ foreach path_end [sta::find_timing_paths -path_delay min -group_path_count 1000 
 }
 
 # nets read open
-# The router can leave a net whose extracted wires fall in two parts, with
-# some loads cut off from the driver and no router violation. Such a net is
-# routed again from scratch.
+# The extraction can read a net in two parts, with some loads cut off
+# from the driver, where the router reports no violation and LVS joins it.
+# Routed again, net8854 met the same junction; its paths stored from the
+# driver read whole. Such a net keeps its wires and is stored again.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set report [sta::redirect_string_end]
@@ -196,15 +198,14 @@ foreach line [split $report \n] {
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       error "eco_pins: partly annotated driver $driver is not an instance pin on a net"
     }
-    lappend open_nets [$iterm getNet]
-    puts "eco_pins: [[$iterm getNet] getName] ($driver) is read in parts; routed again"
+    lappend open_nets [[$iterm getNet] getName]
+    puts "eco_pins: [[$iterm getNet] getName] ($driver) is read in parts; stored again from its driver"
   }
 }
 
 set before [eco_snapshot]
 set serial 0
 set stronger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
-set moved_nets $open_nets
 
 # Drivers come first: a buffer beside a driver also mends the edge at its
 # loads, which then need no buffer of their own.
@@ -337,7 +338,7 @@ foreach entry $hold_ends {
   incr serial
 }
 
-set changed [llength $moved_nets]
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
@@ -347,8 +348,11 @@ foreach inst [$block getInsts] {
 if {$changed == 0} {
   global_route -end_incremental
   filler_placement $::env(FILL_CELLS)
+  foreach name $open_nets {
+    eco_store_from_driver [$block findNet $name]
+  }
   orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
-  puts "eco_pins: nothing to change"
+  puts "eco_pins: no cell to change"
   exit
 }
-eco_place_and_route $before $::env(ECO_OUTPUT) [lsort -unique $moved_nets]
+eco_place_and_route $before $::env(ECO_OUTPUT) {} $open_nets
