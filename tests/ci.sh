@@ -54,6 +54,7 @@ flow_lane() {
   step flow "unit benches" env JOBS="$flow_jobs" bash tests/unit/run_all.sh
   step flow "four-state reset check" bash tests/checks/reset_xcheck.sh
   step flow "BIST fault injection" env JOBS="$flow_jobs" bash tests/checks/bist_faults.sh
+  step flow "mutant proofs" bash tests/checks/mutant_proofs.sh "$out"
   step flow "sgm_pair flow to placement" bash scripts/ci_flow.sh
   step flow "floorplan and scan targets" env PLACED_ODB=$out/sgm_pair/results/ihp-sg13g2/sgm_pair/base/3_5_place_dp.odb \
     openroad -exit -no_init -threads "$flow_jobs" scripts/check_targets.tcl

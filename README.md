@@ -106,6 +106,7 @@ each on its own threads (`CI_TOP_JOBS`, `CI_PAIR_JOBS` and `CI_FLOW_JOBS`,
 | unit benches | `tests/unit` | flow | 61 s | 26 s | pass |
 | four-state reset check, RTL | `tests/checks/reset_xcheck.sh` | flow | 31 s | 40 s | pass |
 | BIST fault injection, RTL, 21 cases | `tests/checks/bist_faults.sh` | flow | 330 s | 100 s | pass |
+| equivalence proofs of the three surviving top mutants | `tests/checks/mutant_proofs.sh` | flow | not yet timed in CI | 24 s alone | pass |
 | `sgm_pair` through placement, then its constraint, macro and supply checks | `scripts/ci_flow.sh`, `build/ci/sgm_pair` | flow | 413 s | 368 s | pass |
 | floorplan and scan targets on the placed partition | `scripts/check_targets.tcl` | flow | 1 s | 1 s | pass |
 | `signoff run --early` on the globally placed partition | `signoff/sgm_pair.toml` | flow | 90 s | 44 s | pass |
@@ -145,6 +146,11 @@ but not at a release.
 The three survivors at the top are `u_access_crossing.acknowledge` without
 its reset, `u_pair2.slot_phase` inverted in the pixel input's bad-row count,
 and `engine_en == 0` stuck at 1 in the profile engine's `all_finished`.
+`tests/checks/mutant_proofs.sh` proves each equivalent to the design without
+a bound (SymbiYosys, 24 s), on a miter of the RTL and the RTL with the
+mutant's patch from `tests/cases`; the assumptions of each proof are in
+doc/verification.rst (Survivors of the top-level bench). Sign-off's mutant
+step still counts them as survivors.
 
 ## Build
 
@@ -230,5 +236,8 @@ colon).
   folder at c3e51c9, its ECO stage again at 67c67a9), and the top's pin ECO,
   final and fill steps were run by hand with the Makefile's command lines
   after two fixes to that step (runs/top-route-7.rst).
-- Three mutants at the top survive with a written argument, not a proof
-  (doc/verification.rst).
+- Three mutants at the top survive sign-off's benches. Each is proved
+  equivalent by `tests/checks/mutant_proofs.sh` under the assumptions listed
+  in doc/verification.rst: `test_mode` low for the access crossing, registers
+  without reset starting at zero in the partition proofs, and a structural
+  step from the compared signals to every output in two of them.
