@@ -65,7 +65,7 @@ flow_lane() {
     --early "$out/yerres_sgm/results/ihp-sg13g2/yerres_sgm/base/1_2_yosys.v" -j "$flow_jobs"
 }
 
-steps=11
+steps=12
 started=$SECONDS
 top_lane &
 pair_lane &

@@ -106,7 +106,7 @@ each on its own threads (`CI_TOP_JOBS`, `CI_PAIR_JOBS` and `CI_FLOW_JOBS`,
 | unit benches | `tests/unit` | flow | 61 s | 26 s | pass |
 | four-state reset check, RTL | `tests/checks/reset_xcheck.sh` | flow | 31 s | 40 s | pass |
 | BIST fault injection, RTL, 21 cases | `tests/checks/bist_faults.sh` | flow | 330 s | 100 s | pass |
-| equivalence proofs of the three surviving top mutants | `tests/checks/mutant_proofs.sh` | flow | not yet timed in CI | 24 s alone | pass |
+| equivalence proofs of the three surviving top mutants | `tests/checks/mutant_proofs.sh` | flow | 36 s | 24 s | pass |
 | `sgm_pair` through placement, then its constraint, macro and supply checks | `scripts/ci_flow.sh`, `build/ci/sgm_pair` | flow | 413 s | 368 s | pass |
 | floorplan and scan targets on the placed partition | `scripts/check_targets.tcl` | flow | 1 s | 1 s | pass |
 | `signoff run --early` on the globally placed partition | `signoff/sgm_pair.toml` | flow | 90 s | 44 s | pass |
@@ -122,7 +122,10 @@ priority while a layout run shared the machine, took 847 s and ended `11
 passed, 0 failed` (flow lane: partition flow through placement 503 s, BIST
 fault injection 127 s; partition function 521 s; top function 581 s). The first
 time column is an earlier run with `CI_TOP_JOBS=2 CI_PAIR_JOBS=1
-CI_FLOW_JOBS=1`, the second each lane alone at 4 threads.
+CI_FLOW_JOBS=1`, the second each lane alone at 4 threads. The proofs' row
+comes from a run of commit c934b6c at that split (1,445 s in all), whose
+step count the script still gave as 11, so it ended `12 passed, -1 failed`;
+the count is 12 since.
 
 Both levels' function runs use the top-level bench `yerres_sgm_tb` (the
 partition is tested where it stands, as `dut.u_pair0` to `dut.u_pair3`) and
