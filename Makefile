@@ -195,7 +195,7 @@ top_results := $(top_work)/results/ihp-sg13g2/yerres_sgm/base
 top_synth_inputs := $(filter-out rtl/pair/sgm_pair.sv,$(wildcard rtl/top/*.sv rtl/pair/*.sv rtl/common/*.sv)) constraints/yerres_sgm.sdc \
   flow/synth.tcl flow/yerres_sgm/synth.tcl flow/common.mk flow/yerres_sgm/config.mk
 top_floorplan_inputs := flow/floorplan.py flow/pre_floorplan.tcl flow/post_floorplan.tcl flow/rc.tcl \
-  flow/make_tracks.tcl flow/tapcell.tcl flow/yerres_sgm/pdn.tcl flow/yerres_sgm/post_pdn.tcl \
+  flow/make_tracks.tcl flow/tapcell.tcl flow/yerres_sgm/pdn.tcl \
   flow/yerres_sgm/fastroute.tcl
 top_place_inputs := flow/pins.tcl flow/yerres_sgm/post_global_place.tcl flow/yerres_sgm/pre_resize.tcl \
   flow/yerres_sgm/scan_chains.tcl flow/scan_known.tcl flow/spares.tcl

@@ -1,17 +1,19 @@
 #!/usr/bin/env python3
-"""Covers a partition's own routing layers in its abstract and keeps the rest as drawn.
+"""Covers a partition's own routing layers and its supply layer in its abstract and keeps the rest as drawn.
 
 usage: abstract_lef.py SOURCE TARGET [LAYER:Y0:Y1 ...]
 
-Each LAYER:Y0:Y1 covers LAYER too, all but the band from Y0 to Y1 um across
-the whole partition, where the top may route.
+TopMetal1 holds the partition's supply straps, so the top keeps its own
+straps on that layer off the partition. Each LAYER:Y0:Y1 covers LAYER too,
+all but the band from Y0 to Y1 um across the whole partition, where the top
+may route.
 """
 
 import re
 import sys
 from pathlib import Path
 
-COVERED = ("Metal1", "Metal2", "Metal3", "Metal4")
+COVERED = ("Metal1", "Metal2", "Metal3", "Metal4", "TopMetal1")
 
 
 def main(source, target, bands):
@@ -53,7 +55,7 @@ def main(source, target, bands):
 
     above = sum(1 for line in kept if "RECT" in line or "POLYGON" in line)
     opened = ", ".join(f"{layer} open from {low} to {high} um" for layer, (low, high) in open_bands.items())
-    print(f"{target}: Metal1 to Metal4 covered{', ' + opened if opened else ''}, {above} shapes kept above")
+    print(f"{target}: Metal1 to Metal4 and TopMetal1 covered{', ' + opened if opened else ''}, {above} shapes kept above")
 
 
 if __name__ == "__main__":

@@ -52,7 +52,6 @@ export FLOORPLAN_LEVEL = top
 export MAX_ROUTING_LAYER = Metal5
 export PDN_TCL = $(FLOW_DIR)/yerres_sgm/pdn.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/yerres_sgm/fastroute.tcl
-export POST_PDN_TCL = $(FLOW_DIR)/yerres_sgm/post_pdn.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/yerres_sgm/post_global_place.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/yerres_sgm/pre_resize.tcl
 export PRE_CTS_TCL = $(FLOW_DIR)/yerres_sgm/pre_cts.tcl

@@ -1,3 +1,0 @@
-foreach obstruction $::partition_steering {
-  odb::dbObstruction_destroy $obstruction
-}
