@@ -56,7 +56,7 @@ $(pair_stamps)/grt.hash: $(pair_stamps)/cts.hash FORCE
 $(pair_stamps)/route.hash: $(pair_stamps)/grt.hash FORCE
 	$(call hash,$(pair_route_inputs),$<)
 $(pair_stamps)/eco.hash: $(pair_stamps)/route.hash FORCE
-	$(call hash,flow/eco_extract.tcl flow/eco_timing.tcl flow/eco_route.tcl flow/eco_pins.tcl,$<)
+	$(call hash,flow/eco_extract.tcl flow/eco_timing.tcl flow/eco_route.tcl flow/eco_pins.tcl flow/spares.tcl,$<)
 $(pair_stamps)/final.hash: $(pair_stamps)/eco.hash FORCE
 	$(call hash,$(pair_final_inputs),$<)
 $(pair_stamps)/views.hash: $(pair_stamps)/fill.hash FORCE
@@ -219,7 +219,8 @@ $(top_stamps)/grt.hash: $(top_stamps)/cts.hash FORCE
 $(top_stamps)/route.hash: $(top_stamps)/grt.hash FORCE
 	$(call hash,$(top_route_inputs),$<)
 $(top_stamps)/eco.hash: $(top_stamps)/route.hash FORCE
-	$(call hash,flow/eco_extract.tcl flow/eco_timing.tcl flow/eco_route.tcl flow/eco_pins.tcl flow/yerres_sgm/clock_eco.tcl \
+	$(call hash,flow/eco_extract.tcl flow/eco_timing.tcl flow/eco_route.tcl flow/eco_pins.tcl flow/spares.tcl \
+	  flow/yerres_sgm/clock_eco.tcl \
 	  flow/yerres_sgm/clock_edits.tcl flow/yerres_sgm/legalize.tcl,$<)
 $(top_stamps)/final.hash: $(top_stamps)/eco.hash FORCE
 	$(call hash,$(top_final_inputs),$<)

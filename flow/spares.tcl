@@ -101,6 +101,28 @@ foreach blockage [$block getBlockages] {
   }
 }
 
+# cells and rows in place on a routed database
+# A group added there stands on rows, where only decap and fill lie, which
+# the ECO then takes out, so that legalizing it moves nothing. In the north
+# strip, one row above the partitions, a group of two rows dropped onto
+# logic was scattered over 250 um.
+set placed {}
+set row_boxes {}
+if {[info exists ::spare_top_up] && $::spare_top_up} {
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_boxes [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isCore] || [string match *decap* [$master getName]] || [string match *fill* [$master getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend placed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
 # logic cells
 # Fill, taps and other physical cells are left out. Global placement can
 # leave a buffer on top of a block; it is counted where legalization will
@@ -171,8 +193,8 @@ set lattice square
 if {[info exists ::spare_lattice]} {
   set lattice $::spare_lattice
 }
-set context [dict create footprints $footprints core $core_box \
-  obstacles $obstacles offsets $offsets site_width $site_width row_height $row_height reach $reach lattice $lattice]
+set context [dict create footprints $footprints core $core_box obstacles $obstacles placed $placed rows $row_boxes \
+  offsets $offsets site_width $site_width row_height $row_height reach $reach lattice $lattice]
 
 # The footprint is snapped to sites and rows and moved to the nearest
 # spot that lies in the core and clear of every obstacle. The origin
@@ -180,6 +202,14 @@ set context [dict create footprints $footprints core $core_box \
 proc spare_origin {x y context} {
   dict with context {}
   lassign $core core_left core_bottom core_right core_top
+  set span_x [expr {[tcl::mathfunc::max {*}[lmap footprint $footprints {dict get $footprint width}]] + 161 * $site_width}]
+  set span_y [expr {24 * $row_height}]
+  foreach box $placed {
+    lassign $box left bottom right top
+    if {$right > $x - $span_x && $left < $x + $span_x && $top > $y - $span_y && $bottom < $y + $span_y} {
+      lappend obstacles $box
+    }
+  }
   set index 0
   foreach footprint $footprints {
     set width [dict get $footprint width]
@@ -196,6 +226,25 @@ proc spare_origin {x y context} {
         continue
       }
       set clear 1
+      for {set row_y $y0} {$row_y < $y1 && [dict size $rows]} {incr row_y $row_height} {
+        set on_row 0
+        if {[dict exists $rows $row_y]} {
+          foreach row [dict get $rows $row_y] {
+            lassign $row row_left row_right
+            if {$row_left <= $x0 && $row_right >= $x1} {
+              set on_row 1
+              break
+            }
+          }
+        }
+        if {!$on_row} {
+          set clear 0
+          break
+        }
+      }
+      if {!$clear} {
+        continue
+      }
       foreach obstacle $obstacles {
         lassign $obstacle obstacle_left obstacle_bottom obstacle_right obstacle_top
         if {$x0 < $obstacle_right && $x1 > $obstacle_left && $y0 < $obstacle_top && $y1 > $obstacle_bottom} {
