@@ -294,6 +294,8 @@ top: top-fill
 top-picture: $(top_stamps)/final.done
 	klayout -zz -rd gds=$(top_results)/6_final.gds -rd png=$(BUILD)/yerres_sgm.png -rd width=1400 \
 	  -r scripts/layout_picture.py
+	klayout -zz -rd gds=$(top_results)/6_final.gds -rd png=$(BUILD)/yerres_sgm_channel.png -rd width=500 \
+	  -rd window=3330,200,3430,360 -rd layers=67,126 -r scripts/layout_picture.py
 
 top-report: $(top_stamps)/place.done
 	DESIGN_NAME=yerres_sgm PLACED_ODB=$(top_results)/3_place.odb YERRES_SDC=$(CURDIR)/constraints/yerres_sgm.sdc \

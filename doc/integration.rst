@@ -453,8 +453,11 @@ spare groups on a hexagonal lattice and adds groups in the pin ECO; that
 layout passes the spare check (142.3 um at worst) and sign-off, and misses
 the clock arrival at fast only (``u_pair3`` 0.209 ns early).
 
-The top's power grid has no Metal5 straps in the channels (the top-logic
-region has them). The static drop above is measured on the grid as built.
+The release's power grid has no Metal5 straps in the channels (the
+top-logic region has them). The flow after the release (top-route-11,
+commit e336130) adds them, with two TopMetal1 pairs in every channel, and
+reads 0.41% on VDD and 0.47% on VSS at the top. The supply taps and the
+TopMetal2 straps are unchanged.
 
 The chip's own checks cover what sign-off of the block does not judge: its
 supply distribution up to the taps, the timing of the paths that reach the

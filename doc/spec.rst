@@ -221,7 +221,7 @@ For each valid centre, S(d) = Lr(x, d) + Lt(x, y, d) (7 bits).
   range, the match is unique.
 * For 1 <= d* <= D-2, with a = S(d*-1), b = S(d*), c = S(d*+1),
   n = a - c and m = a + c - 2b, the fraction is
-  f = sign(n) · floor((8·|n| + floor(m/2)) / m), limited to -8 to 8, and 0
+  f = sign(n) · floor((8·abs(n) + floor(m/2)) / m), limited to -8 to 8, and 0
   when m = 0. For d* = 0 or D-1, f = 0.
 * The disparity is q = 16·d* + f, 9 bits with 4 fractional bits.
 
@@ -518,6 +518,42 @@ TopMetal1 straps as its supply pins. The top adds Metal5 and TopMetal1 in the
 top-logic region and channels and TopMetal2 straps along the whole length,
 fed from six taps per rail. Each partition keeps a Metal5 corridor, 20 um
 tall over band 2, for ``clk``, ``rst_n``, ``test_mode`` and ``scan_en``.
+
+.. list-table:: Top grid
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+     - Place
+   * - Metal1
+     - followpins, 0.44 um
+     - every row outside the partitions and SRAMs
+   * - Metal5
+     - 2 um, one VSS and one VDD three rows apart every 12 rows, each
+       centred on a followpin of its net
+     - channels and top-logic region, with a 32 um gap over the corridor;
+       2 um straps on a 20 um pitch over the top's SRAMs
+   * - TopMetal1
+     - two pairs of 2.5 um straps (VSS, VDD) 12 um either side of each
+       channel's centre; 3 um straps every 15 um in the top-logic region
+     - channels and top-logic region
+   * - TopMetal2
+     - 10 um, each net on a 60 um pitch
+     - the whole length, joined to every partition's TopMetal1 straps
+
+The partition's abstract covers TopMetal1 over its whole outline, and the
+partition grid's halo reaches 2 um into the channels and over the north
+strip, so the top's Metal5 and TopMetal1 straps stay off the partitions and
+the strip. The north strip's rails are fed along their followpins from the
+channels. A channel strap on Metal5 is kept only where it reaches two
+TopMetal1 straps of its net, so each channel holds two pairs.
+
+.. figure:: images/yerres_sgm_channel.png
+   :width: 40%
+
+   Metal5 and TopMetal1 in the channel between ``u_pair1`` and ``u_pair2``,
+   y 200 to 360 um, with the gap over the corridor (top-route-11, made by
+   ``make top-picture``). The outer straps are the partitions' own.
 
 Fill
 ~~~~

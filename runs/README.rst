@@ -307,3 +307,14 @@ partition and 284,470 um2 at the top.
      - 0 (sign-off drc passes)
      - 17,505 synthesized
      - 51.3% placed, 56.2% final (top-logic region)
+   * - `top-route-11 <top-route-11.rst>`_
+     - yerres_sgm
+     - e336130
+     - Metal5 straps in the channels, TopMetal1 kept off the partitions by their abstract; ECO again after a spare top-up fix, partition held; sign-off PASS
+     - +0.417 sign-off (+0.210 flat)
+     - 0.00 sign-off
+     - +0.101 sign-off (+0.096 flat)
+     - 0
+     - 0 (sign-off drc passes)
+     - 17,505 synthesized
+     - 51.2% placed, 56.2% final (top-logic region)

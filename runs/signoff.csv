@@ -18,16 +18,16 @@ sgm_pair,wire_length_um,2.32654e+06
 yerres_sgm,bench_peak_from_ns,1.49597e+06
 yerres_sgm,bench_peak_to_ns,1.51042e+06
 yerres_sgm,bench_profiles_per_second,1731
-yerres_sgm,cell_area_um2,446576
+yerres_sgm,cell_area_um2,451513
 yerres_sgm,core_area_um2,8.66401e+06
 yerres_sgm,die_area_um2,8.74513e+06
-yerres_sgm,excepted_endpoints,7192
+yerres_sgm,excepted_endpoints,7182
 yerres_sgm,exceptions,17
-yerres_sgm,hold_slack_ns,0.100344
+yerres_sgm,hold_slack_ns,0.101137
 yerres_sgm,max_delays_ns,68.68
 yerres_sgm,period_ns,8.68
-yerres_sgm,power_mw,331.311
-yerres_sgm,setup_slack_ns,0.378241
+yerres_sgm,power_mw,332.467
+yerres_sgm,setup_slack_ns,0.417476
 yerres_sgm,synth_cells,17505
-yerres_sgm,timed_endpoints,26988
-yerres_sgm,wire_length_um,1.3049e+06
+yerres_sgm,timed_endpoints,26983
+yerres_sgm,wire_length_um,1.31733e+06

@@ -1,4 +1,5 @@
-# klayout -zz -rd gds=IN.gds -rd png=OUT.png -rd width=800 -r scripts/layout_picture.py
+# klayout -zz -rd gds=IN.gds -rd png=OUT.png -rd width=800 [-rd window=X0,Y0,X1,Y1] [-rd layers=67,126]
+#   -r scripts/layout_picture.py
 import os
 
 import pya
@@ -17,6 +18,8 @@ view.set_config("text-visible", "false")
 # Only the metals are shown, since the device layers turn grey at this scale.
 layout = view.cellview(0).layout()
 metals = {8, 10, 30, 50, 67, 126}
+if "layers" in globals():
+    metals = {int(number) for number in layers.split(",")}
 layers = view.begin_layers()
 while not layers.at_end():
     properties = layers.current()
@@ -27,6 +30,8 @@ while not layers.at_end():
     layers.next()
 
 box = view.cellview(0).cell.dbbox()
+if "window" in globals():
+    box = pya.DBox(*[float(value) for value in window.split(",")])
 height = int(width * box.height() / box.width())
 view.save_image_with_options(png, width, height, 0, 2, 0, box, False)
 print(f"{png}: {width} x {height}")

@@ -26,9 +26,12 @@ channel lies 702.7 um from the nearest spare group (150 allowed). Both stand
 under Open items below. Since the release, the top's spare groups stand on
 a hexagonal lattice with a top-up in the pin ECO: top-route-10, built by
 `make` at the pinned thread counts on the release build, reads SIGNOFF PASS
-(also with `--release`) and passes the spare check, which leaves the clock arrival (`u_pair3` 0.209
-ns early at fast) as the one miss, listed in `signoff/pending`. The RTL is
-frozen (below).
+(also with `--release`) and passes the spare check. top-route-11 (flow of
+commit e336130) adds the top's Metal5 straps in the channels and keeps the
+top's grid off the partitions by their abstract rather than by steering
+obstructions; it reads SIGNOFF PASS and leaves the clock arrival (`u_pair3`
+0.196 ns early at fast) as the one miss, listed in `signoff/pending`. The
+RTL is frozen (below).
 The partition's layout is shown in
 [doc/images/sgm_pair_routed.png](doc/images/sgm_pair_routed.png).
 
@@ -59,7 +62,7 @@ clock tree use ideal clocks and placement parasitics and are estimates. Runs are
 |---|---|---|---|
 | Core clock, setup, every mode and corner | 8.680 ns, 5% OCV, 0.26 ns | `sgm_pair` +0.169 ns at slow; `yerres_sgm` +0.220 ns at slow (sign-off, partitions by their views); +0.172 ns flat | pair-route-11, top-route-8 (release 1.0, bbde4a9) |
 | Hold, every corner | 0.05 ns uncertainty | `sgm_pair` +0.080 ns; `yerres_sgm` +0.087 ns (sign-off); +0.087 ns flat | pair-route-11, top-route-8 |
-| Clock arrival, partitions against the top | within 0.15 ns at every corner | -0.173 to +0.101 ns at slow, -0.186 to -0.054 ns at fast (`u_pair0` at slow and `u_pair3` at fast over 0.15) (flat timing) | top-route-8 |
+| Clock arrival, partitions against the top | within 0.15 ns at every corner | -0.173 to +0.101 ns at slow, -0.186 to -0.054 ns at fast (`u_pair0` at slow and `u_pair3` at fast over 0.15) (flat timing); since the release -0.093 to +0.106 ns at slow, -0.196 to -0.037 ns at fast | top-route-8, top-route-11 |
 | Port skew, partition | 0.5 ns | 0.428 ns | pair-route-11 |
 | Profiles per second per pair | at least 1,700 | 1,731 (bench `workload`, RTL) | pair-route-11 sign-off |
 | Partition cells | 34,000 expected (the limits' `cells`); sign-off's bar is 1.5 times that, 51,000 | 37,030 after synthesis (sign-off figure synth_cells; `DISPARITIES` = 24) | pair-route-11 |
@@ -72,7 +75,7 @@ clock tree use ideal clocks and placement parasitics and are estimates. Runs are
 | Spares within 150 um of every cell | about 1% of cell area | `sgm_pair` 1.01% of cell area, 136.9 um at worst; top 1.43%, 702.7 um at worst (one repair buffer in a channel, 150 allowed); since the release 1.19%, 142.3 um (top-route-10, flow of bfbdfbc) | pair-route-11, top-route-8, top-route-10 |
 | Decap or fill in every free site | 100% | 100% at both levels (32,825 and 50,200 decap cells) | pair-route-11, top-route-8 |
 | Power at peak (all four pairs streaming while a set drains) | | `sgm_pair` 78.1 mW in the window of bench `workload`; `yerres_sgm` 331.9 mW (each partition counted at its own run's 78.1 mW, an estimate), 277 mA at 1.20 V | pair-route-11, top-route-8 |
-| Static IR drop at peak | 0.6% partition, 1.0% top | `sgm_pair` 0.074% VDD, 0.066% VSS; `yerres_sgm` 0.44% VDD, 0.50% VSS at six TopMetal2 taps per rail | pair-route-11, top-route-8 |
+| Static IR drop at peak | 0.6% partition, 1.0% top | `sgm_pair` 0.074% VDD, 0.066% VSS; `yerres_sgm` 0.44% VDD, 0.50% VSS at six TopMetal2 taps per rail; with Metal5 straps in the channels since the release, 0.41% VDD, 0.47% VSS | pair-route-11, top-route-8, top-route-11 |
 | Capacitance, slew, fanout | Liberty limits | `sgm_pair` passes (worst SRAM output 13.7 fF against 64 at slow, worst slew `A_DIN[37]` 0.565 ns against 0.595); `yerres_sgm` passes | pair-route-11, top-route-8 |
 | Parasitics of every routed net | complete | passes at both levels; every one of the top's 23,886 loaded nets is read whole | pair-route-11, top-route-8 |
 | DRC, LVS | clean | `sgm_pair` DRC and LVS pass on its filled GDS; top DRC (main rules; sign-off runs the kit's extra rules only below 10,000 cells) and LVS pass on the merged, filled GDS with the partition taken from its own run | pair-route-11, top-route-8 |
@@ -129,7 +132,9 @@ fault injection 127 s; partition function 521 s; top function 581 s). The first
 time column is a run of commit bfbdfbc in a fresh clone with an empty
 `HOME`, with `CI_TOP_JOBS=2 CI_PAIR_JOBS=1 CI_FLOW_JOBS=1` while a layout
 run shared the machine; the second is each lane alone at 4 threads, from
-earlier runs.
+earlier runs. A run of commit 7d51ec5 in a fresh clone with an empty
+`HOME`, with `CI_TOP_JOBS=3 CI_PAIR_JOBS=2 CI_FLOW_JOBS=2` beside a layout
+run, took 1,014 s and ended `12 passed, 0 failed`.
 
 Both levels' function runs use the top-level bench `yerres_sgm_tb` (the
 partition is tested where it stands, as `dut.u_pair0` to `dut.u_pair3`) and
@@ -231,8 +236,9 @@ colon).
 
 - Clock arrival (R10): the partitions see the clock -0.173 to +0.101 ns
   from the top's registers at slow and -0.186 to -0.054 ns at fast (flat
-  timing, top-route-8), against 0.15; the flow since (top-route-10) reads
-  -0.091 to +0.090 ns at slow and -0.209 to -0.038 ns at fast. Their order reverses between the
+  timing, top-route-8), against 0.15; the flow since reads -0.091 to
+  +0.090 ns at slow and -0.209 to -0.038 ns at fast (top-route-10), and
+  -0.093 to +0.106 ns and -0.196 to -0.037 ns (top-route-11). Their order reverses between the
   corners: the clock reaches `u_pair0` over three trunk hops of 1,676 um,
   mostly wire delay, and `u_pair3` over none, and the trims that make up the
   difference are cells, which slow down more than wire from fast to slow.
@@ -253,12 +259,21 @@ colon).
   stand on a hexagonal lattice of 140 um reach, and the pin ECO adds a group
   wherever a later cell lies beyond 145 um of every group; top-route-10
   reads 142.3 um at worst and 1.19% of the cell area.
-- The top's power grid has Metal5 straps in the top-logic region, none in
-  the channels: pdngen drops a channel strap that reaches one TopMetal1
-  strap of its net, and the denser TopMetal1 that keeps them was not routed.
-  The top's TopMetal1 straps are kept off the partitions by obstructions
-  that only steer pdngen and are removed after it, not by region or
-  instance.
+- Top grid, closed after the release: release 1.0 has Metal5 straps in the
+  top-logic region only, and its TopMetal1 straps were kept off the
+  partitions by obstructions that steered pdngen. Since top-route-11 every
+  channel holds 24 Metal5 straps of each net on two TopMetal1 pairs, the
+  partition's abstract covers TopMetal1, and the partition grid's halo
+  keeps the top's straps off the partitions and the north strip. Static
+  drop at peak: 0.41% VDD and 0.47% VSS at the top, against 1.0%
+  (top-route-11), and 0.074% and 0.066% in the partition, against 0.6%
+  (pair-route-11, the partition being unchanged).
+- The trial route that the clock balance and the repair after global
+  routing time against takes one trunk hop through the north strip
+  (top-route-10 and top-route-11), while the detailed route takes the
+  corridor. The repair then pads `u_pair0`'s pixel inputs against a clock
+  that the trial route makes late: 118 hold buffers in top-route-11
+  (72 in top-route-10), which stay in the layout.
 - Three mutants at the top survive sign-off's benches. Each is proved
   equivalent by `tests/checks/mutant_proofs.sh` under the assumptions listed
   in doc/verification.rst: `test_mode` low for the access crossing, registers
