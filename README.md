@@ -134,7 +134,9 @@ time column is a run of commit bfbdfbc in a fresh clone with an empty
 run shared the machine; the second is each lane alone at 4 threads, from
 earlier runs. A run of commit 7d51ec5 in a fresh clone with an empty
 `HOME`, with `CI_TOP_JOBS=3 CI_PAIR_JOBS=2 CI_FLOW_JOBS=2` beside a layout
-run, took 1,014 s and ended `12 passed, 0 failed`.
+run, took 1,014 s and ended `12 passed, 0 failed`; one of commit 4001a59
+at the default split on an otherwise idle machine took 697 s and ended the
+same.
 
 Both levels' function runs use the top-level bench `yerres_sgm_tb` (the
 partition is tested where it stands, as `dut.u_pair0` to `dut.u_pair3`) and
