@@ -65,6 +65,9 @@ step yerres_sgm-targets-final openroad_check scripts/layout_targets.tcl \
   LAYOUT_ODB="$top/6_final.odb" LAYOUT_LEVEL=yerres_sgm LAYOUT_STAGE=final
 step sgm_pair-spares openroad_check scripts/spare_check.tcl SPARE_ODB="$pair/6_final.odb" SPARE_STAGE=final
 step yerres_sgm-spares openroad_check scripts/spare_check.tcl SPARE_ODB="$top/6_final.odb" SPARE_STAGE=final
+# A partition's inputs get their drivers only in the merged GDS, so its
+# gates are judged there, in all four copies.
+step yerres_sgm-antenna scripts/antenna_strict.sh "$top/6_final.gds" yerres_sgm "$build/top_antenna"
 
 echo
 echo "where each stands"
