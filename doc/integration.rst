@@ -11,8 +11,9 @@ pins as described here. Ports, registers and word formats are in the
 interface description, and the function in the specification.
 
 Figures name the run that made them. Both levels read SIGNOFF PASS at
-release 1.0 (runs pair-route-11 and top-route-8, commit bbde4a9), and two
-of the project's own checks miss (Open items below).
+release 1.1 (commit 8334e50, with the layouts of runs pair-route-11 and
+top-route-11), and two of the project's own checks miss (Open items
+below), so the block is not signed off.
 
 Hand-off views
 --------------
@@ -131,14 +132,14 @@ straps.
      - Value
      - Run
    * - power at peak (all four pairs in mid-frame while a set drains)
-     - 331.9 mW
-     - top-route-8, sign-off
+     - 332.5 mW
+     - release 1.1, sign-off
    * - current at peak, at 1.20 V
      - 277 mA
-     - top-route-8, power over the typical supply
+     - release 1.1, power over the typical supply
    * - static drop at peak, top level
-     - 5.3 mV (0.44%) on VDD, 6.0 mV (0.50%) on VSS
-     - top-route-8, sign-off
+     - 5.0 mV (0.41%) on VDD, 5.7 mV (0.47%) on VSS
+     - release 1.1, sign-off
 
 Clocks
 ------
@@ -177,17 +178,17 @@ clock, with 5% on-chip variation on cells and wires.
      - ``pclk`` mean register arrival (ns)
      - Run
    * - slow (1.08 V, 125 C)
-     - 7.103
-     - 0.862
-     - top-route-8
+     - 7.517
+     - 0.873
+     - release 1.1
    * - typical (1.20 V, 25 C)
-     - 4.734
-     - 0.552
-     - top-route-8
+     - 5.001
+     - 0.559
+     - release 1.1
    * - fast (1.32 V, -40 C)
-     - 3.422
-     - 0.374
-     - top-route-8
+     - 3.617
+     - 0.380
+     - release 1.1
 
 These are the figures of ``make views`` on the final layout (files
 ``yerres_sgm_CORNER.latency``). The timing views' clock-tree arcs are not an
@@ -195,11 +196,10 @@ insertion delay to balance to, since on the layout of top-route-6 the slow view 
 6.142 ns as its minimum clock-tree path and 3.777 ns as its maximum.
 
 The partitions' mean register arrivals lie within 0.15 ns of the top's
-except for ``u_pair0`` at slow (0.173 ns early) and ``u_pair3`` at fast
-(0.186 ns early): -0.173 to +0.101 ns at slow and -0.186 to -0.054 ns at
-fast (top-route-8, flat timing of the top with its four partitions,
-``scripts/flat_timing.sh``). Setup and hold across the hierarchy pass in
-every mode at both corners in the same run.
+except for ``u_pair3`` at fast (0.196 ns early): -0.093 to +0.106 ns at
+slow and -0.196 to -0.037 ns at fast (release 1.1, flat timing of the top
+with its four partitions, ``scripts/flat_timing.sh``). Setup and hold
+across the hierarchy pass in every mode at both corners in the same run.
 
 Port budgets
 ------------
@@ -312,17 +312,17 @@ mixes the two clocks, so no chain has a lockup latch.
        ``u_pair0``, back east through partition chain k + 4 of ``u_pair0``
        to ``u_pair3``, to ``scan_out[k]``
      - 4,544, 4,560, 4,568 and 4,564
-     - top-route-8, shift simulation of the final netlists
+     - release 1.1, shift simulation of the final netlists
    * - 4 to 6
      - ``clk``
      - the top's ``clk`` flops in equal shares
      - 1,126, 1,128 and 1,128
-     - top-route-8, shift simulation of the final netlists
+     - release 1.1, shift simulation of the final netlists
    * - 7
      - ``pclk``
      - the top's ``pclk`` flops
      - 93
-     - top-route-8, shift simulation of the final netlists
+     - release 1.1, shift simulation of the final netlists
 
 The chains are stitched by location after global placement
 (``flow/yerres_sgm/scan_chains.tcl`` and ``flow/sgm_pair/scan_chains.tcl``),
@@ -398,7 +398,7 @@ top's 512-word macros need 5,120 cycles and the partitions' 256-word macros
 ``CTRL`` write, and 5,138 cycles after a rising edge of ``bist_start``
 (44.6 us at 115.2 MHz), in every case of the BIST fault injection
 (``tests/checks/bist_faults.sh``, also ``make bist-netlist``) on the final
-netlists of release 1.0 (top-route-8 and pair-route-11), and on the RTL. BIST is timed in mode
+netlists of release 1.1, and on the RTL. BIST is timed in mode
 ``bist``, with ``test_mode`` and ``scan_en`` low.
 
 Power
@@ -412,8 +412,8 @@ Power
      - Run
    * - peak: all four pairs streaming while a set drains at full rate
        (the window of bench run ``workload`` from row 16 of frame 2)
-     - 331.9 mW
-     - top-route-8, sign-off
+     - 332.5 mW
+     - release 1.1, sign-off
    * - sustained: four frames per pair at the minimum periods, stream ready
        three cycles in four (bench run ``workload``)
      - 280.3 mW
@@ -423,13 +423,13 @@ Both figures come from sign-off's power analysis of the top with each
 partition counted at its own run's figure, so they are estimates for the
 partitions' share. The partition alone draws 78.1 mW in the peak window,
 with a static drop of 0.074% on VDD and 0.066% on VSS inside it
-(pair-route-11, sign-off).
+(release 1.1, the partition's sign-off).
 
 Open items
 ----------
 
-Both levels are signed off. The project's own checks miss on two items,
-each listed in ``signoff/pending`` with its figure and run.
+Both levels read SIGNOFF PASS. Two of the project's own checks miss, and
+each is listed in ``signoff/pending`` with its figure and run.
 
 .. list-table::
    :header-rows: 1
@@ -438,26 +438,19 @@ each listed in ``signoff/pending`` with its figure and run.
      - Figure
      - Run
    * - clock arrival (flat timing)
-     - ``u_pair0`` 0.173 ns early at slow and ``u_pair3`` 0.186 ns early at
-       fast against the top's registers, 0.15 ns allowed; setup and hold
-       across the hierarchy pass in every mode and corner
-     - top-route-8
-   * - spares
-     - the repair buffer ``wire10258`` in the channel between ``u_pair0``
-       and ``u_pair1`` lies 702.7 um from the nearest spare group, against
-       150
-     - top-route-8
+     - ``u_pair3`` 0.196 ns early at fast against the top's registers,
+       0.15 ns allowed; setup and hold across the hierarchy pass in every
+       mode and corner
+     - release 1.1
+   * - antennas across a partition's edge (``scripts/antenna_strict.sh``)
+     - 19 gates over the ratio of 200 in the merged GDS, worst 2,151 at a
+       top delay cell fed from ``u_pair3``'s command outputs; the block's
+       own abstract states no antenna areas either, so an integrator's
+       antenna check cannot see its edge nets as a whole
+     - release 1.1
 
-The flow after the release (top-route-10, commit bfbdfbc) places the top's
-spare groups on a hexagonal lattice and adds groups in the pin ECO; that
-layout passes the spare check (142.3 um at worst) and sign-off, and misses
-the clock arrival at fast only (``u_pair3`` 0.209 ns early).
-
-The release's power grid has no Metal5 straps in the channels (the
-top-logic region has them). The flow after the release (top-route-11,
-commit e336130) adds them, with two TopMetal1 pairs in every channel, and
-reads 0.41% on VDD and 0.47% on VSS at the top. The supply taps and the
-TopMetal2 straps are unchanged.
+Release 1.0 (commit bbde4a9) also missed the spare check at the top and
+had no Metal5 straps in the channels. Both are closed at release 1.1.
 
 The chip's own checks cover what sign-off of the block does not judge: its
 supply distribution up to the taps, the timing of the paths that reach the

@@ -318,3 +318,25 @@ partition and 284,470 um2 at the top.
      - 0 (sign-off drc passes)
      - 17,505 synthesized
      - 51.2% placed, 56.2% final (top-logic region)
+   * - `release-1.1 <release-1.1.rst>`_
+     - sgm_pair
+     - 8334e50
+     - release 1.1: ``make signoff`` from a clean checkout, sign-off PASS, release run PASS
+     - +0.169 sign-off
+     - 0.00 sign-off
+     - +0.080 sign-off
+     - 0
+     - 0 (sign-off drc passes)
+     - 37,030 synthesized
+     - 54.2% placed, 61.0% final
+   * - `release-1.1 <release-1.1.rst>`_
+     - yerres_sgm
+     - 8334e50
+     - release 1.1: ``make signoff`` from a clean checkout, sign-off PASS, release run PASS
+     - +0.417 sign-off (+0.210 flat)
+     - 0.00 sign-off
+     - +0.101 sign-off (+0.096 flat)
+     - 0
+     - 0 (sign-off drc passes)
+     - 17,505 synthesized
+     - 51.2% placed, 56.2% final (top-logic region)

@@ -12,28 +12,26 @@ points, deviations and head-wear figures on a 32-bit AXI4-Stream. It is
 configured over APB3 on its own clock, and March C- memory BIST covers all
 twenty SRAM macros.
 
-![yerres_sgm at release 1.0: four partitions on one pitch, then the top-logic region at the east end](doc/images/yerres_sgm_routed.png)
+![yerres_sgm at release 1.1: four partitions on one pitch, then the top-logic region at the east end](doc/images/yerres_sgm_routed.png)
 
-Both levels are **signed off** at release 1.0 (commit bbde4a9, below): one
-`make signoff` from a clean checkout built `sgm_pair` and `yerres_sgm` from
-their sources to routed, filled GDS at full size (the top's GDS merges the
-partition's own filled GDS), and `signoff run --release` reads SIGNOFF PASS
-at each level. Two of the project's own checks miss on that build. Flat
-timing across the hierarchy passes setup and hold in every mode and corner
-but misses the clock arrival target (`u_pair0` 0.173 ns early at slow,
-`u_pair3` 0.186 ns early at fast, 0.15 allowed), and one repair buffer in a
-channel lies 702.7 um from the nearest spare group (150 allowed). Both stand
-under Open items below. Since the release, the top's spare groups stand on
-a hexagonal lattice with a top-up in the pin ECO: top-route-10, built by
-`make` at the pinned thread counts on the release build, reads SIGNOFF PASS
-(also with `--release`) and passes the spare check. top-route-11 (flow of
-commit e336130) adds the top's Metal5 straps in the channels and keeps the
-top's grid off the partitions by their abstract rather than by steering
-obstructions; it reads SIGNOFF PASS and leaves the clock arrival (`u_pair3`
-0.196 ns early at fast) as the one miss, listed in `signoff/pending`. The
-RTL is frozen (below).
-The partition's layout is shown in
-[doc/images/sgm_pair_routed.png](doc/images/sgm_pair_routed.png).
+Release 1.1 (commit 8334e50, below) was built by one `make signoff` from a
+clean checkout: `sgm_pair` and `yerres_sgm` from their sources to routed,
+filled GDS at full size, the top's GDS merging the partition's own filled
+GDS. `signoff run` reads SIGNOFF PASS at both levels, with `--record` and
+again with `--release`.
+
+The design is **not signed off**, since two of the project's own checks
+miss. Flat timing across the hierarchy passes setup and hold in every mode
+and corner, but the partitions' clock arrival misses the 0.15 ns of the
+specification at the fast corner: `u_pair3` sees the clock 0.196 ns before
+the top's registers. Four different attempts have missed this target. And
+the kit's antenna deck, run on the merged GDS with a diode counted only
+where it is joined at or below the layer judged, finds 19 gates over the
+ratio of 200 on nets that cross a partition's edge (worst 2,151), which
+sign-off's antenna check cannot see through the partition's abstract. Both
+stand in `signoff/pending` and under Open items with their causes. The RTL
+is frozen (below). The partition's layout is
+shown in [doc/images/sgm_pair_routed.png](doc/images/sgm_pair_routed.png).
 
 ## RTL freeze and outline
 
@@ -54,37 +52,40 @@ a failing test.
 
 ## Targets and measured results
 
-Measured figures after routing come from the build of release 1.0 (one
-`make signoff` from a clean checkout of commit bbde4a9). Figures before the
-clock tree use ideal clocks and placement parasitics and are estimates. Runs are described in [runs/README.rst](runs/README.rst).
+Measured figures after routing come from the build of release 1.1 (one
+`make signoff` from a clean checkout of commit 8334e50). Its sign-off
+figures and layout pictures are the same as those of runs pair-route-11 and
+top-route-11. Figures before
+the clock tree use ideal clocks and placement parasitics and are estimates.
+Runs are described in [runs/README.rst](runs/README.rst).
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup, every mode and corner | 8.680 ns, 5% OCV, 0.26 ns | `sgm_pair` +0.169 ns at slow; `yerres_sgm` +0.220 ns at slow (sign-off, partitions by their views); +0.172 ns flat | pair-route-11, top-route-8 (release 1.0, bbde4a9) |
-| Hold, every corner | 0.05 ns uncertainty | `sgm_pair` +0.080 ns; `yerres_sgm` +0.087 ns (sign-off); +0.087 ns flat | pair-route-11, top-route-8 |
-| Clock arrival, partitions against the top | within 0.15 ns at every corner | -0.173 to +0.101 ns at slow, -0.186 to -0.054 ns at fast (`u_pair0` at slow and `u_pair3` at fast over 0.15) (flat timing); since the release -0.093 to +0.106 ns at slow, -0.196 to -0.037 ns at fast | top-route-8, top-route-11 |
-| Port skew, partition | 0.5 ns | 0.428 ns | pair-route-11 |
-| Profiles per second per pair | at least 1,700 | 1,731 (bench `workload`, RTL) | pair-route-11 sign-off |
-| Partition cells | 34,000 expected (the limits' `cells`); sign-off's bar is 1.5 times that, 51,000 | 37,030 after synthesis (sign-off figure synth_cells; `DISPARITIES` = 24) | pair-route-11 |
-| Top cells | 26,000 expected (the limits' `cells`); sign-off's bar is 1.5 times that, 39,000 | 17,505 after synthesis (sign-off figure synth_cells) | top-route-8 |
-| Utilization, placed | 54% partition, 52% top logic | 54.2%, 51.3% in the outline frozen at 53.9% and 51.6% | pair-route-11, top-route-8 |
-| Utilization, final | reported beside the placed figure | `sgm_pair` 61.0%; top-logic region 56.2% | pair-route-11, top-route-8 |
-| Outline | 7:1 strip, channels at most 50 um | 7923.04 x 1103.76 um (7.18:1), 40.32 um channels, as frozen | top-route-8 |
-| Routing overflow, router DRC | none | no overflow without `-allow_congestion` and 0 router violations at both levels, after the ECOs too | pair-route-11, top-route-8 |
-| Antenna | none | passes at both levels | pair-route-11, top-route-8 |
-| Spares within 150 um of every cell | about 1% of cell area | `sgm_pair` 1.01% of cell area, 136.9 um at worst; top 1.43%, 702.7 um at worst (one repair buffer in a channel, 150 allowed); since the release 1.19%, 142.3 um (top-route-10, flow of bfbdfbc) | pair-route-11, top-route-8, top-route-10 |
-| Decap or fill in every free site | 100% | 100% at both levels (32,825 and 50,200 decap cells) | pair-route-11, top-route-8 |
-| Power at peak (all four pairs streaming while a set drains) | | `sgm_pair` 78.1 mW in the window of bench `workload`; `yerres_sgm` 331.9 mW (each partition counted at its own run's 78.1 mW, an estimate), 277 mA at 1.20 V | pair-route-11, top-route-8 |
-| Static IR drop at peak | 0.6% partition, 1.0% top | `sgm_pair` 0.074% VDD, 0.066% VSS; `yerres_sgm` 0.44% VDD, 0.50% VSS at six TopMetal2 taps per rail; with Metal5 straps in the channels since the release, 0.41% VDD, 0.47% VSS | pair-route-11, top-route-8, top-route-11 |
-| Capacitance, slew, fanout | Liberty limits | `sgm_pair` passes (worst SRAM output 13.7 fF against 64 at slow, worst slew `A_DIN[37]` 0.565 ns against 0.595); `yerres_sgm` passes | pair-route-11, top-route-8 |
-| Parasitics of every routed net | complete | passes at both levels; every one of the top's 23,886 loaded nets is read whole | pair-route-11, top-route-8 |
-| DRC, LVS | clean | `sgm_pair` DRC and LVS pass on its filled GDS; top DRC (main rules; sign-off runs the kit's extra rules only below 10,000 cells) and LVS pass on the merged, filled GDS with the partition taken from its own run | pair-route-11, top-route-8 |
-| Scan shift through every chain | passes | `sgm_pair` 8 chains of 565 to 571 flops, 0 errors; top chains 0 to 7 through the four partitions, 0 errors | pair-route-11, top-route-8 |
-| Four-state reset, BIST on the final netlists | pass | four-state reset passes; March C- passes fault-free and with one stuck cell in each of the 20 macros, exactly that macro failing, from APB and from the pin (`bist_done` after 5,143 and 5,138 cycles) | top-route-8 |
-| Gate simulation | every run passes | `sgm_pair` passes; `yerres_sgm` passes | pair-route-11, top-route-8 |
-| RTL against the final netlist | proved | `sgm_pair` passes, with 59 of 15,386 compare points (`u_winner.best_index` and others) resting on 20,000 random cycles rather than a proof; `yerres_sgm` passes, with 4 of 11,575 (`u_registration.wear` bits) resting on random cycles | pair-route-11, top-route-8 |
-| Bench coverage, lines and branches | 90% | `sgm_pair` 98.8% and 98.9% by the top-level bench alone; `yerres_sgm` 98.7% and 98.2% by the top-level bench alone | pair-route-11, top-route-8 |
-| Mutants caught, all and control | 85% and 70% | `sgm_pair` 30 of 30 and 18 of 20 by the top-level bench alone, which a release counts (30 and 20 of 20 with the extra benches); `yerres_sgm` 27 of 30 and 20 of 20 (27 of 30 and 17 of 20 by the top-level bench alone) | pair-route-11, top-route-8 |
+| Core clock, setup, every mode and corner | 8.680 ns, 5% OCV, 0.26 ns | `sgm_pair` +0.169 ns at slow; `yerres_sgm` +0.417 ns at slow (sign-off, partitions by their views); +0.210 ns flat | release 1.1 (pair-route-11, top-route-11) |
+| Hold, every corner | 0.05 ns uncertainty | `sgm_pair` +0.080 ns; `yerres_sgm` +0.101 ns (sign-off); +0.096 ns flat | release 1.1 |
+| Clock arrival, partitions against the top | within 0.15 ns at every corner | -0.093 to +0.106 ns at slow, -0.196 to -0.037 ns at fast (`u_pair3` at fast over 0.15) (flat timing) | release 1.1 |
+| Port skew, partition | 0.5 ns | 0.428 ns | release 1.1 |
+| Profiles per second per pair | at least 1,700 | 1,731 (bench `workload`, RTL) | release 1.1 |
+| Partition cells | 34,000 expected (the limits' `cells`); sign-off's bar is 1.5 times that, 51,000 | 37,030 after synthesis (sign-off figure synth_cells; `DISPARITIES` = 24) | release 1.1 |
+| Top cells | 26,000 expected (the limits' `cells`); sign-off's bar is 1.5 times that, 39,000 | 17,505 after synthesis (sign-off figure synth_cells) | release 1.1 |
+| Utilization, placed | 54% partition, 52% top logic | 54.2%, 51.2% in the outline frozen at 53.9% and 51.6% | release 1.1 |
+| Utilization, final | reported beside the placed figure | `sgm_pair` 61.0%; top-logic region 56.2% | release 1.1 |
+| Outline | 7:1 strip, channels at most 50 um | 7923.04 x 1103.76 um (7.18:1), 40.32 um channels, as frozen | release 1.1 |
+| Routing overflow, router DRC | none | no overflow without `-allow_congestion` and 0 router violations at both levels, after the ECOs too | release 1.1 |
+| Antenna | none | sign-off's check passes at both levels; on the merged GDS the kit's deck, with a diode counted only where joined at or below the layer, finds 19 gates over 200 on nets across a partition's edge (worst 2,151) | release 1.1 |
+| Spares within 150 um of every cell | about 1% of cell area | `sgm_pair` 1.01% of cell area, 136.9 um at worst; top 1.21%, 141.3 um at worst | release 1.1 |
+| Decap or fill in every free site | 100% | 100% at both levels | release 1.1 |
+| Power at peak (all four pairs streaming while a set drains) |  | `sgm_pair` 78.1 mW in the window of bench `workload`; `yerres_sgm` 332.5 mW (each partition counted at its own run's 78.1 mW, an estimate) | release 1.1 |
+| Static IR drop at peak | 0.6% partition, 1.0% top | `sgm_pair` 0.074% VDD, 0.066% VSS; `yerres_sgm` 0.41% VDD, 0.47% VSS at six TopMetal2 taps per rail | release 1.1 |
+| Capacitance, slew, fanout | Liberty limits | `sgm_pair` passes (worst SRAM output 13.7 fF against 64 at slow, worst slew `A_DIN[37]` 0.565 ns against 0.595); `yerres_sgm` passes | release 1.1 |
+| Parasitics of every routed net | complete | passes at both levels; every loaded net of the top is read whole | release 1.1 |
+| DRC, LVS | clean | `sgm_pair` DRC and LVS pass on its filled GDS; top DRC (main rules; sign-off runs the kit's extra rules only below 10,000 cells) and LVS pass on the merged, filled GDS with the partition taken from its own run | release 1.1 |
+| Scan shift through every chain | passes | `sgm_pair` 8 chains of 565 to 571 flops, 0 errors; top chains 0 to 7 through the four partitions, 0 errors | release 1.1 |
+| Four-state reset, BIST on the final netlists | pass | four-state reset passes; March C- passes fault-free and with one stuck cell in each of the 20 macros, exactly that macro failing, from APB and from the pin (`bist_done` after 5,143 and 5,138 cycles) | release 1.1 |
+| Gate simulation | every run passes | `sgm_pair` passes; `yerres_sgm` passes | release 1.1 |
+| RTL against the final netlist | proved | `sgm_pair` passes, with 59 of 15,386 compare points (`u_winner.best_index` and others) resting on 20,000 random cycles rather than a proof; `yerres_sgm` passes, with 4 of 11,575 (`u_registration.wear` bits) resting on random cycles | release 1.1 |
+| Bench coverage, lines and branches | 90% | `sgm_pair` 98.8% and 98.9% by the top-level bench alone; `yerres_sgm` 98.7% and 98.2% by the top-level bench alone | release 1.1 |
+| Mutants caught, all and control | 85% and 70% | `sgm_pair` 30 of 30 and 18 of 20 by the top-level bench alone, which a release counts (30 and 20 of 20 with the extra benches); `yerres_sgm` 27 of 30 and 20 of 20 (27 of 30 and 17 of 20 by the top-level bench alone) | release 1.1 |
 
 `DISPARITIES` is 24 rather than the planned 32: at 32 the partition had
 46,550 cells after synthesis, and 24 is the accepted value nearest the plan
@@ -124,19 +125,18 @@ each on its own threads (`CI_TOP_JOBS`, `CI_PAIR_JOBS` and `CI_FLOW_JOBS`,
 | `signoff run --only lock,design,bench,coverage,mutants`, top | `signoff/yerres_sgm.toml` | top | 1,473 s | 667 s | pass |
 | whole run | `.ci/run` | | 1,473 s (24.6 min) | | 12 passed, 0 failed |
 
-At the default split (7, 4 and 4 threads), one run of `.ci/run` in a fresh
-clone of commit 9e186b5 with an empty `HOME`, at the lowest scheduling
-priority while a layout run shared the machine, took 847 s and ended `11
-passed, 0 failed` (flow lane: partition flow through placement 503 s, BIST
-fault injection 127 s; partition function 521 s; top function 581 s). The first
-time column is a run of commit bfbdfbc in a fresh clone with an empty
-`HOME`, with `CI_TOP_JOBS=2 CI_PAIR_JOBS=1 CI_FLOW_JOBS=1` while a layout
-run shared the machine; the second is each lane alone at 4 threads, from
-earlier runs. A run of commit 7d51ec5 in a fresh clone with an empty
-`HOME`, with `CI_TOP_JOBS=3 CI_PAIR_JOBS=2 CI_FLOW_JOBS=2` beside a layout
-run, took 1,014 s and ended `12 passed, 0 failed`; one of commit 4001a59
-at the default split on an otherwise idle machine took 697 s and ended the
-same.
+The first time column is a run of commit bfbdfbc in a fresh clone with an
+empty `HOME`, with `CI_TOP_JOBS=2 CI_PAIR_JOBS=1 CI_FLOW_JOBS=1` while a
+layout run shared the machine; the second is each lane alone at 4 threads,
+from earlier runs. Later runs of `.ci/run`, each in a fresh clone with an
+empty `HOME`, all ended `12 passed, 0 failed`:
+
+| Commit | Split (top, pair, flow threads) | Machine | Time |
+|---|---|---|---|
+| 7d51ec5 | 3, 2, 2 | shared with a layout run | 1,014 s |
+| 4001a59 | 7, 4, 4 (default) | idle | 697 s |
+| a11e5bc | 3, 2, 2, lowest priority | newly installed, shared with a layout build | 886 s |
+| 8334e50 | 3, 2, 2, lowest priority | newly installed, shared with the release 1.1 build | 973 s |
 
 Both levels' function runs use the top-level bench `yerres_sgm_tb` (the
 partition is tested where it stands, as `dut.u_pair0` to `dut.u_pair3`) and
@@ -212,23 +212,25 @@ everything that is generated.
 | `doc` | specification, interface, design review |
 | `runs` | run table and records |
 
-## Release 1.0
+## Release 1.1
 
 | Item | Value |
 |---|---|
-| Tag | `v1.0` |
-| Commit built | bbde4a9; the commits from there up to the tag change only tests, documents and run records |
-| Build | one `make signoff` in a fresh clone with an empty `build` folder, 254 min |
+| Tag | `v1.1` |
+| Commit built | 8334e50; the commits from there up to the tag add the antenna check to `scripts/signoff_all.sh` and change documents and run records |
+| Build | one `make signoff` in a fresh clone with an empty `build` folder on a newly installed machine: 190 min to both filled GDS, 295 min in all |
 | `signoff run signoff/sgm_pair.toml --release` | SIGNOFF PASS, 30 groups |
 | `signoff run signoff/yerres_sgm.toml --release` | SIGNOFF PASS, 31 groups |
-| Own checks | scan shift of both levels, four-state reset, BIST fault injection, layout targets, the partition's spare check: pass; flat timing (clock arrival) and the top's spare check: fail |
-| Record | [runs/release-1.0.rst](runs/release-1.0.rst), worst flat paths in [runs/release-1.0-paths.txt](runs/release-1.0-paths.txt) |
+| Own checks | scan shift of both levels, four-state reset, BIST fault injection, layout targets, spare and fill checks of both levels: pass; flat timing (clock arrival at fast) and the antenna deck on the merged GDS (`scripts/antenna_strict.sh`, run after the build): fail |
+| Record | [runs/release-1.1.rst](runs/release-1.1.rst); the worst flat paths are those of [runs/top-route-11-paths.txt](runs/top-route-11-paths.txt) |
 
-Closed at this release: every sign-off check of both levels with the
-limits as locked, including DRC and LVS on the merged, filled GDS, timing in
-`func`, `bist` and `shift` at every corner, IR drop, power, gate simulation,
-equivalence, coverage and mutants. Open: the two own checks above and the
-items below.
+Release 1.0 (tag `v1.0`, commit bbde4a9, [runs/release-1.0.rst](runs/release-1.0.rst))
+also missed the top's spare check (a repair buffer in a channel 702.7 um
+from the nearest group) and had no Metal5 straps in the channels. Both are
+closed at release 1.1: the top's spare groups stand on a hexagonal lattice
+of 140 um reach with a top-up in the pin ECO, and every channel holds 24
+Metal5 straps of each net on two TopMetal1 pairs (runs top-route-10 and
+top-route-11).
 
 ## Open items
 
@@ -236,18 +238,16 @@ Each miss of a sign-off run is listed in `signoff/pending` with its figure,
 and so is each miss of the project's own checks (under a key without a
 colon).
 
-- Clock arrival (R10): the partitions see the clock -0.173 to +0.101 ns
-  from the top's registers at slow and -0.186 to -0.054 ns at fast (flat
-  timing, top-route-8), against 0.15; the flow since reads -0.091 to
-  +0.090 ns at slow and -0.209 to -0.038 ns at fast (top-route-10), and
-  -0.093 to +0.106 ns and -0.196 to -0.037 ns (top-route-11). Their order reverses between the
+- Clock arrival (R10): the partitions see the clock -0.093 to +0.106 ns
+  from the top's registers at slow and -0.196 to -0.037 ns at fast (flat
+  timing, release 1.1), against 0.15. Their order reverses between the
   corners: the clock reaches `u_pair0` over three trunk hops of 1,676 um,
   mostly wire delay, and `u_pair3` over none, and the trims that make up the
   difference are cells, which slow down more than wire from fast to slow.
   One trim count per spine leaf fits one corner. Four attempts (trims on a
   trial route, a wide trunk rule, the routed clock ECO, and the clock ECO on
   corrected views in top-route-7) have missed it. Flat hold passes with
-  +0.087 ns. Matched branches with equal buffer counts and equal wire from a
+  +0.096 ns. Matched branches with equal buffer counts and equal wire from a
   common point were not built. By the floorplan (reasoning, not a run):
   buffers stand only in the channels and the top-logic region, and a
   partition is crossed only in its Metal5 corridor, so each hop across a
@@ -255,27 +255,27 @@ colon).
   at a time. Equal wire would need up to three extra pitch-long hops for
   `u_pair3` inside the top-logic region (1,161 x 1,089 um), which a chain
   of such hops that ends back at the channel does not fit.
-- Spares, closed after the release: at release 1.0 (top-route-8) the repair
-  buffer `wire10258` in the channel between `u_pair0` and `u_pair1` lay
-  702.7 um from the nearest spare group, against 150. The top's groups now
-  stand on a hexagonal lattice of 140 um reach, and the pin ECO adds a group
-  wherever a later cell lies beyond 145 um of every group; top-route-10
-  reads 142.3 um at worst and 1.19% of the cell area.
-- Top grid, closed after the release: release 1.0 has Metal5 straps in the
-  top-logic region only, and its TopMetal1 straps were kept off the
-  partitions by obstructions that steered pdngen. Since top-route-11 every
-  channel holds 24 Metal5 straps of each net on two TopMetal1 pairs, the
-  partition's abstract covers TopMetal1, and the partition grid's halo
-  keeps the top's straps off the partitions and the north strip. Static
-  drop at peak: 0.41% VDD and 0.47% VSS at the top, against 1.0%
-  (top-route-11), and 0.074% and 0.066% in the partition, against 0.6%
-  (pair-route-11, the partition being unchanged).
+- Antennas across a partition's edge: the partition's abstract states no
+  gate or diffusion area, so the flow's antenna repair and sign-off's
+  antenna check see only the top's side of a net that crosses the edge.
+  `scripts/antenna_strict.sh` runs the kit's antenna deck on the merged GDS
+  with a diode or driver counted only where it is joined at or below the
+  layer judged. On release 1.1 it finds 19 gates over the ratio of 200:
+  nine top delay cells fed from `u_pair3`'s command outputs (314 to 2,151),
+  the chain inputs of the partitions (200 to 244), and one gate inside the
+  partition (201, also in the partition's GDS alone). A probe on the
+  release database put 1,114 diodes beside every partition input and every
+  top gate that a partition drives and routed them as an ECO: the deck then
+  found only the gate inside the partition. The legalizer moved 17
+  existing cells in that probe, clock loads among them, and the clock
+  trunk's slew grew, so the stage was not built into the flow: unchanged
+  cells must stay locked while the diodes are legalized. The gate inside
+  the partition needs the partition's own antenna repair with a margin.
 - The trial route that the clock balance and the repair after global
-  routing time against takes one trunk hop through the north strip
-  (top-route-10 and top-route-11), while the detailed route takes the
-  corridor. The repair then pads `u_pair0`'s pixel inputs against a clock
-  that the trial route makes late: 118 hold buffers in top-route-11
-  (72 in top-route-10), which stay in the layout.
+  routing time against takes one trunk hop through the north strip, while
+  the detailed route takes the corridor. The repair then pads `u_pair0`'s
+  pixel inputs against a clock that the trial route makes late: 118 hold
+  buffers (top-route-11 and release 1.1), which stay in the layout.
 - Three mutants at the top survive sign-off's benches. Each is proved
   equivalent by `tests/checks/mutant_proofs.sh` under the assumptions listed
   in doc/verification.rst: `test_mode` low for the access crossing, registers
