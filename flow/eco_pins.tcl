@@ -338,6 +338,73 @@ foreach entry $hold_ends {
   incr serial
 }
 
+# gates near a cumulative antenna limit
+# The kit's deck, counting a diode only where it is joined at or below the
+# layer judged, read a partition gate at 201 of 200 on Metal3 that
+# check_antennas put at 197 (release 1.1). A gate within 10% of a
+# cumulative limit gets a diode beside it. Only nets whose pins span
+# 100 um or more can come near, and clock nets keep the tree's wiring.
+set margin_report $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_antenna_margin.txt
+set margin_serial 0
+set margin_diodes 0
+set margin_nets 0
+set diode_master [$db findMaster sg13g2_antennanp]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set span [$net getTermBBox]
+  if {[$span dx] + [$span dy] < [ord::microns_to_dbu 100.0]} {
+    continue
+  }
+  incr margin_nets
+  file delete $margin_report
+  check_antennas -net [$net getName] -verbose -report_file $margin_report
+  set report [open $margin_report]
+  set pin ""
+  set ratio ""
+  set near {}
+  while {[gets $report line] >= 0} {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+      set ratio ""
+    } elseif {[regexp {Cumulative area ratio:\s+([0-9.]+)} $line -> ratio]} {
+    } elseif {$ratio ne "" && [regexp {Required ratio:\s+([0-9.]+) \(Cumulative area\)} $line -> limit]} {
+      if {$limit > 0 && $ratio > 0.9 * $limit && $pin ni $near} {
+        lappend near $pin
+      }
+      set ratio ""
+    }
+  }
+  close $report
+  foreach pin $near {
+    set iterm [eco_pins_iterm $pin]
+    if {$iterm eq "NULL"} {
+      error "eco_pins: antenna report names $pin, which the database does not hold"
+    }
+    if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+      continue
+    }
+    while {[$block findInst eco_antenna_diode_$margin_serial] ne "NULL"} {
+      incr margin_serial
+    }
+    set diode [odb::dbInst_create $block $diode_master eco_antenna_diode_$margin_serial]
+    [$diode findITerm A] connect $net
+    eco_pins_place_at $diode $iterm
+    puts "eco_pins: $pin within 10% of a cumulative antenna limit: eco_antenna_diode_$margin_serial beside it"
+    incr margin_diodes
+  }
+}
+file delete $margin_report
+puts "eco_pins: $margin_nets nets of 100 um or more read for cumulative antenna ratios, $margin_diodes diodes added"
+
+# the level's own diodes, for cells placed since global routing
+set level_diodes $::env(FLOW_DIR)/$::env(DESIGN_NAME)/edge_diodes.tcl
+if {[file exists $level_diodes]} {
+  source $level_diodes
+  edge_diodes
+}
+global_connect
+
 # spare groups for cells added since placement
 set ::spare_top_up 1
 source $::env(FLOW_DIR)/spares.tcl
