@@ -1,11 +1,17 @@
 #!/usr/bin/env python3
 """Abstract of the whole block for chip integration.
 
-usage: block_lef.py SHAPES TECH_LEF SIGNOFF_TOML TARGET
+usage: block_lef.py SHAPES PORTS TECH_LEF SIGNOFF_TOML TARGET CELL_LEF...
 
 SHAPES is OpenROAD's abstract of the final database with every shape as
 drawn. The target keeps its pins and covers each layer that the block uses
 over the whole die, less each pin with the layer's wide-metal spacing.
+
+PORTS lists each port's net with its cell pins and wire shapes, as
+flow/block_lef.tcl writes it. Each signal pin of the target states the
+gate and diffusion area of those cell pins, as the CELL_LEF files give
+them, on the pin's own layer, and the area of the block's wire on each
+layer of its net.
 """
 
 import re
@@ -42,6 +48,94 @@ def read_tech(text):
         elif kind == "CUT":
             layers.append((name, kind, 0))
     return layers
+
+
+def read_cells(paths):
+    # gate area by oxide model, and diffusion area, of each cell pin
+    cells = {}
+    for path in paths:
+        text = Path(path).read_text()
+        for macro, body in re.findall(r"\nMACRO (\S+)\n(.*?)\nEND \1(?=\s)", text, re.S):
+            for pin, pin_body in re.findall(r"\n\s*PIN (\S+)\n(.*?)\n\s*END \1(?=\s)", body, re.S):
+                model = "OXIDE1"
+                gate = {}
+                diffusion = 0.0
+                # A pin that states its gate on several layers has one gate,
+                # seen from each of them, so the largest figure is taken.
+                for word, value in re.findall(r"(ANTENNAMODEL|ANTENNAGATEAREA|ANTENNADIFFAREA)\s+(\S+)", pin_body):
+                    if word == "ANTENNAMODEL":
+                        model = value
+                    elif word == "ANTENNAGATEAREA":
+                        gate[model] = max(gate.get(model, 0.0), float(value))
+                    else:
+                        diffusion = max(diffusion, float(value))
+                cells[macro, pin] = (gate, diffusion)
+    return cells
+
+
+def read_ports(text):
+    lines = [line.split() for line in text.splitlines()]
+    if lines[0] != ["units", str(UNITS)]:
+        raise SystemExit(f"block_lef: the port list is not in {UNITS} units a micron")
+    ports = {}
+    for words in lines[1:]:
+        if words[0] == "port":
+            port = {"cells": [], "shapes": {}}
+            ports[words[1]] = port
+        elif words[0] == "cell":
+            port["cells"].append(tuple(words[1:4]))
+        elif words[0] == "shape":
+            port["shapes"].setdefault(words[1], []).append(tuple(int(value) for value in words[2:6]))
+    return ports
+
+
+def union_area(boxes):
+    edges = sorted({x for box in boxes for x in (box[0], box[2])})
+    area = 0
+    for left, right in zip(edges, edges[1:]):
+        top = None
+        for low, high in sorted((y0, y1) for x0, y0, x1, y1 in boxes if x0 <= left and x1 >= right):
+            if top is None or low > top:
+                area += (high - low) * (right - left)
+                top = high
+            elif high > top:
+                area += (high - top) * (right - left)
+                top = high
+    return area
+
+
+def figure(value):
+    return f"{value:.6f}".rstrip("0").rstrip(".")
+
+
+def antenna_lines(name, pin, port, cells, stack, failures):
+    layer = pin["shapes"][0][0]
+    gate = {}
+    diffusion = 0.0
+    for instance, master, terminal in port["cells"]:
+        cell_gate, cell_diffusion = cells.get((master, terminal), ({}, 0.0))
+        if not cell_gate and not cell_diffusion:
+            failures.append(f"{name}: {master} {terminal} ({instance}) has no antenna figure in the cell LEF files")
+        for model, area in cell_gate.items():
+            gate[model] = gate.get(model, 0.0) + area
+        diffusion += cell_diffusion
+    known = {stack_layer for stack_layer, _, _ in stack}
+    for wire_layer in port["shapes"]:
+        if wire_layer not in known:
+            failures.append(f"{name} has wire on {wire_layer}, which the kit's LEF has not")
+
+    # wire by layer, then diffusion, then gates by model
+    lines = []
+    for kind, statement in (("ROUTING", "ANTENNAPARTIALMETALAREA"), ("CUT", "ANTENNAPARTIALCUTAREA")):
+        for stack_layer, stack_kind, _ in stack:
+            area = union_area(port["shapes"].get(stack_layer, []))
+            if stack_kind == kind and area > 0:
+                lines.append(f"    {statement} {figure(area / UNITS / UNITS)} LAYER {stack_layer} ;")
+    if diffusion > 0:
+        lines.append(f"    ANTENNADIFFAREA {figure(diffusion)} LAYER {layer} ;")
+    for model, area in sorted(gate.items()):
+        lines += [f"    ANTENNAMODEL {model} ;", f"      ANTENNAGATEAREA {figure(area)} LAYER {layer} ;"]
+    return lines
 
 
 def box_of(words):
@@ -125,8 +219,10 @@ def edge_of(box, width, height):
     return sides[0] if len(sides) == 1 else None
 
 
-def main(shapes_path, tech_path, signoff_path, target):
+def main(shapes_path, ports_path, tech_path, signoff_path, target, *cell_paths):
     width, height, head, pins, obstructions = read_abstract(Path(shapes_path).read_text())
+    ports = read_ports(Path(ports_path).read_text())
+    cells = read_cells(cell_paths)
     stack = read_tech(Path(tech_path).read_text())
     sources = tomllib.loads(Path(signoff_path).read_text())["power"]["sources"]
     failures = []
@@ -181,6 +277,16 @@ def main(shapes_path, tech_path, signoff_path, target):
             if kind == "ROUTING" and (obstructions.get(name) or name in holes)]
     if not used:
         failures.append("no routing layer has a shape")
+
+    # antenna figures of the signal pins
+    for name, pin in pins.items():
+        if pin["use"] in ("POWER", "GROUND") or not pin["shapes"]:
+            continue
+        if name not in ports:
+            failures.append(f"{name} has no net in the port list")
+            continue
+        position = pin["text"].index("    PORT")
+        pin["text"][position:position] = antenna_lines(name, pin, ports[name], cells, stack, failures)
     if failures:
         raise SystemExit("block_lef: " + "\n  ".join(failures))
     covered = stack[used[0]:used[-1] + 1]
@@ -205,6 +311,6 @@ def main(shapes_path, tech_path, signoff_path, target):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 5:
+    if len(sys.argv) < 7:
         raise SystemExit(__doc__)
     main(*sys.argv[1:])

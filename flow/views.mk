@@ -47,9 +47,12 @@ $(block_views)/sgm_pair_%.lib: $(pair_stamps)/views.done
 $(block_views)/yerres_sgm.lef: $(top_stamps)/final.done flow/block_lef.tcl flow/block_lef.py signoff/yerres_sgm.toml
 	mkdir -p $(block_checks)
 	BLOCK_ODB=$(top_results)/6_final.odb BLOCK_SHAPES=$(block_checks)/yerres_sgm_shapes.lef \
+	  BLOCK_PORTS=$(block_checks)/yerres_sgm_ports.txt \
 	  $(block_session) flow/block_lef.tcl > $(block_checks)/lef.log 2>&1
-	$(PYTHON_EXE) flow/block_lef.py $(block_checks)/yerres_sgm_shapes.lef \
-	  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef signoff/yerres_sgm.toml $@
+	$(PYTHON_EXE) flow/block_lef.py $(block_checks)/yerres_sgm_shapes.lef $(block_checks)/yerres_sgm_ports.txt \
+	  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef signoff/yerres_sgm.toml $@ \
+	  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  $(foreach sram,$(block_srams),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef)
 
 # parasitics, one copy a corner
 # Sign-off scales the extracted capacitance by 1.12 at the slow corner and by
