@@ -202,7 +202,7 @@ top_place_inputs := flow/pins.tcl flow/yerres_sgm/post_global_place.tcl flow/yer
 top_cts_inputs := flow/post_cts.tcl flow/clock_split.tcl flow/yerres_sgm/pre_cts.tcl flow/yerres_sgm/balance.tcl flow/yerres_sgm/legalize.tcl \
   flow/yerres_sgm/pre_global_route.tcl
 top_grt_inputs := flow/route.mk flow/yerres_sgm/pre_global_route.tcl flow/yerres_sgm/legalize.tcl \
-  flow/yerres_sgm/edge_diodes.tcl
+  flow/yerres_sgm/edge_diodes.tcl flow/yerres_sgm/edge_diodes_place.tcl
 top_route_inputs := flow/detail_route.mk flow/decap.tcl
 top_final_inputs :=
 top_fill_inputs := scripts/fill_gds.py
