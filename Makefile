@@ -198,11 +198,10 @@ top_floorplan_inputs := flow/floorplan.py flow/pre_floorplan.tcl flow/post_floor
   flow/make_tracks.tcl flow/tapcell.tcl flow/yerres_sgm/pdn.tcl \
   flow/yerres_sgm/fastroute.tcl
 top_place_inputs := flow/pins.tcl flow/yerres_sgm/post_global_place.tcl flow/yerres_sgm/pre_resize.tcl \
-  flow/yerres_sgm/scan_chains.tcl flow/scan_known.tcl flow/spares.tcl
+  flow/yerres_sgm/scan_chains.tcl flow/scan_known.tcl flow/spares.tcl flow/yerres_sgm/edge_diodes.tcl
 top_cts_inputs := flow/post_cts.tcl flow/clock_split.tcl flow/yerres_sgm/pre_cts.tcl flow/yerres_sgm/balance.tcl flow/yerres_sgm/legalize.tcl \
   flow/yerres_sgm/pre_global_route.tcl
-top_grt_inputs := flow/route.mk flow/yerres_sgm/pre_global_route.tcl flow/yerres_sgm/legalize.tcl \
-  flow/yerres_sgm/edge_diodes.tcl flow/yerres_sgm/edge_diodes_place.tcl
+top_grt_inputs := flow/route.mk flow/yerres_sgm/pre_global_route.tcl flow/yerres_sgm/legalize.tcl
 top_route_inputs := flow/detail_route.mk flow/decap.tcl
 top_final_inputs :=
 top_fill_inputs := scripts/fill_gds.py

@@ -18,3 +18,11 @@ set pixel_ports [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bt
 if {$port_buffers != $pixel_ports} {
   utl::error FLW 5 "pixel ports: $pixel_ports ports, $port_buffers port buffers"
 }
+
+# antenna diodes at the partitions' edges
+# They go in before detailed placement, which finds them sites beside their
+# pins among the other cells. Added to a legal placement with every other
+# cell held, a quarter landed 20 to 126 um away, and their wire cost the
+# partitions' output paths up to 0.9 ns of setup.
+source $::env(FLOW_DIR)/yerres_sgm/edge_diodes.tcl
+edge_diodes
