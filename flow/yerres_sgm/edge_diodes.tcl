@@ -6,11 +6,15 @@
 # judged, found such gates up to a ratio of 2,151 (release 1.1). Each
 # signal net across an edge gets an sg13g2_antennanp beside every
 # partition input on it and, where a partition drives it, beside every top
-# gate that it feeds. Clock nets keep the tree's own wiring. A site that
-# already has a diode of its net within reach gets none, so the ECO adds
-# only what cells placed since global routing need.
+# gate that it feeds. Clock nets keep the tree's own wiring. A net whose
+# pins lie within 40 um of each other has too little top wire to need one:
+# the pixel inputs' diodes crowded their port buffers in the north strip,
+# and global routing was left with 10 overflows there. A site that already
+# has a diode of its net within reach gets none, so the ECO adds only what
+# cells placed since need.
 set ::edge_diode_partitions {sgm_pair}
 set ::edge_diode_reach 20.0
+set ::edge_diode_span 40.0
 
 proc edge_diode_spot {iterm} {
   set box [$iterm getBBox]
@@ -62,6 +66,10 @@ proc edge_diodes {} {
   set added {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set span [$net getTermBBox]
+    if {[$span dx] + [$span dy] < [ord::microns_to_dbu $::edge_diode_span]} {
       continue
     }
     set partition_inputs {}
