@@ -93,7 +93,9 @@ $(pair_stamps)/route.done: $(pair_stamps)/route.hash $(pair_stamps)/grt.done
 
 # slew, capacitance, setup and hold repaired on the routed wires' extracted
 # parasitics, with margins for the nets that the ECO itself reroutes (a
-# single pass left setup 0.45 ns short of its own estimate at sign-off)
+# single pass left setup 0.45 ns short of its own estimate at sign-off);
+# the pin ECO runs twice, since its own reroute took a buffer's output from
+# 261 to 301 fF against 300 (pair-route-12)
 $(pair_stamps)/eco.done: $(pair_stamps)/eco.hash $(pair_stamps)/route.done
 	rm -f $(pair_results)/5_route.odb
 	$(pair_orfs) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract ECO_INPUT=5_route_base
@@ -101,7 +103,10 @@ $(pair_stamps)/eco.done: $(pair_stamps)/eco.hash $(pair_stamps)/route.done
 	  ECO_INPUT=5_route_base ECO_OUTPUT=5_route_timing ECO_SETUP_MARGIN=0.3 ECO_HOLD_MARGIN=0.1
 	$(pair_orfs) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_extract ECO_INPUT=5_route_timing
 	$(pair_orfs) run RUN_SCRIPT=$(CURDIR)/flow/eco_pins.tcl RUN_LOG_NAME_STEM=5_5_eco \
-	  ECO_INPUT=5_route_timing ECO_OUTPUT=5_route
+	  ECO_INPUT=5_route_timing ECO_OUTPUT=5_route_pins
+	$(pair_orfs) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_extract ECO_INPUT=5_route_pins
+	$(pair_orfs) run RUN_SCRIPT=$(CURDIR)/flow/eco_pins.tcl RUN_LOG_NAME_STEM=5_6_eco \
+	  ECO_INPUT=5_route_pins ECO_OUTPUT=5_route
 	test -f $(pair_results)/5_route.odb
 	cp $< $@
 
@@ -266,7 +271,10 @@ $(top_stamps)/eco.done: $(top_stamps)/eco.hash $(top_stamps)/route.done
 	  ECO_INPUT=5_route_clock ECO_OUTPUT=5_route_timing ECO_SETUP_MARGIN=0.3 ECO_HOLD_MARGIN=0.1 ECO_ESTIMATE=placement
 	$(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_extract ECO_INPUT=5_route_timing
 	$(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/eco_pins.tcl RUN_LOG_NAME_STEM=5_6_eco \
-	  ECO_INPUT=5_route_timing ECO_OUTPUT=5_route
+	  ECO_INPUT=5_route_timing ECO_OUTPUT=5_route_pins
+	$(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_7_extract ECO_INPUT=5_route_pins
+	$(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/eco_pins.tcl RUN_LOG_NAME_STEM=5_7_eco \
+	  ECO_INPUT=5_route_pins ECO_OUTPUT=5_route
 	test -f $(top_results)/5_route.odb
 	cp $< $@
 

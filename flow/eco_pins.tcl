@@ -90,7 +90,7 @@ set_cmd_units -time ns
 set near 0
 foreach line [split $report \n] {
   if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \((MET|VIOLATED)\)} $line -> pin limit slew slack]
-      && $slack >= 0 && $slack < 0.05 * $limit} {
+      && $slack < 0.05 * $limit && [lsearch -exact $misses [list slew $pin]] < 0} {
     puts [format "eco_pins: %s at %.0f ps, within 5%% of its %.0f ps" $pin $slew $limit]
     lappend misses [list slew $pin]
     incr near
@@ -98,6 +98,30 @@ foreach line [split $report \n] {
 }
 if {$near == 0 && ![regexp {Limit\s+Slew\s+Slack} $report]} {
   error "eco_pins: no slew table in the report"
+}
+
+# outputs near their capacitance limit
+# The violators' report above leaves out a miss of under 1 fF: sign-off
+# read a buffer's output at 301 fF against its 300 that the report had
+# passed (pair-route-12). An output within 5% of its limit, or over it,
+# counts as a miss here, read in femtofarads. The slew list above is read
+# the same way.
+set_cmd_units -capacitance fF
+sta::redirect_string_begin
+report_check_types -max_capacitance -max_count 2000
+set report [sta::redirect_string_end]
+set_cmd_units -capacitance pF
+set near 0
+foreach line [split $report \n] {
+  if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \((MET|VIOLATED)\)} $line -> pin limit load slack]
+      && $slack < 0.05 * $limit && [lsearch -exact $misses [list capacitance $pin]] < 0} {
+    puts [format "eco_pins: %s drives %.1f fF, within 5%% of its %.0f fF" $pin $load $limit]
+    lappend misses [list capacitance $pin]
+    incr near
+  }
+}
+if {$near == 0 && ![regexp {Limit\s+Cap\s+Slack} $report]} {
+  error "eco_pins: no capacitance table in the report"
 }
 puts "eco_pins: [llength $misses] pins over their limits"
 
