@@ -20,6 +20,9 @@ decks=${PDK_ROOT:-}/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 [ -f "$gds" ] || fail "missing GDS $gds"
 command -v klayout > /dev/null || fail "klayout is not installed"
 mkdir -p "$output" || fail "cannot create $output"
+# the deck writes its report relative to the GDS's folder
+output=$(cd "$output" && pwd) || fail "cannot enter $output"
+gds=$(cd "$(dirname "$gds")" && pwd)/$(basename "$gds")
 
 # The kit's deck takes a net as protected when a diode or driver joins it on
 # any layer, so a gate inside a partition whose driver the top joins only
