@@ -367,7 +367,10 @@ foreach entry $hold_ends {
 # layer judged, read a partition gate at 201 of 200 on Metal3 that
 # check_antennas put at 197 (release 1.1). A gate within 10% of a
 # cumulative limit gets a diode beside it. Only nets whose pins span
-# 100 um or more can come near, and clock nets keep the tree's wiring.
+# 100 um or more can come near, and clock nets keep the tree's wiring. An
+# input port's net leaves half of each limit to the wire outside, which
+# this check cannot see: 35 um of the top's wire took a partition gate on
+# cmd_in_data[8] from 166 to 207 (top-route-12).
 set margin_report $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_antenna_margin.txt
 set margin_serial 0
 set margin_diodes 0
@@ -377,8 +380,14 @@ foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
     continue
   }
+  set share 0.9
+  foreach port [$net getBTerms] {
+    if {[$port getIoType] eq "INPUT"} {
+      set share 0.5
+    }
+  }
   set span [$net getTermBBox]
-  if {[$span dx] + [$span dy] < [ord::microns_to_dbu 100.0]} {
+  if {$share > 0.5 && [$span dx] + [$span dy] < [ord::microns_to_dbu 100.0]} {
     continue
   }
   incr margin_nets
@@ -393,7 +402,7 @@ foreach net [$block getNets] {
       set ratio ""
     } elseif {[regexp {Cumulative area ratio:\s+([0-9.]+)} $line -> ratio]} {
     } elseif {$ratio ne "" && [regexp {Required ratio:\s+([0-9.]+) \(Cumulative area\)} $line -> limit]} {
-      if {$limit > 0 && $ratio > 0.9 * $limit && $pin ni $near} {
+      if {$limit > 0 && $ratio > $share * $limit && $pin ni $near} {
         lappend near $pin
       }
       set ratio ""
@@ -414,12 +423,13 @@ foreach net [$block getNets] {
     set diode [odb::dbInst_create $block $diode_master eco_antenna_diode_$margin_serial]
     [$diode findITerm A] connect $net
     eco_pins_place_at $diode $iterm
-    puts "eco_pins: $pin within 10% of a cumulative antenna limit: eco_antenna_diode_$margin_serial beside it"
+    puts [format "eco_pins: %s over %.0f%% of a cumulative antenna limit: eco_antenna_diode_%d beside it" \
+      $pin [expr {$share * 100}] $margin_serial]
     incr margin_diodes
   }
 }
 file delete $margin_report
-puts "eco_pins: $margin_nets nets of 100 um or more read for cumulative antenna ratios, $margin_diodes diodes added"
+puts "eco_pins: $margin_nets nets of 100 um or more or from an input port read for cumulative antenna ratios, $margin_diodes diodes added"
 
 # the level's own diodes, for cells placed since global routing
 set level_diodes $::env(FLOW_DIR)/$::env(DESIGN_NAME)/edge_diodes.tcl
