@@ -34,7 +34,10 @@ final database and filled GDS and from the partition's routed views.
    * - abstract
      - ``yerres_sgm.lef``
      - outline, signal pins on the edges, supply pins on TopMetal2,
-       obstructions on every layer from Metal1 to TopMetal2
+       obstructions on every layer from Metal1 to TopMetal2; each signal
+       pin states the gate area behind it, the diffusion area of its
+       drivers and diodes, and the block's own metal and cut area on its
+       net, layer by layer
    * - timing views
      - ``yerres_sgm_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - the block at each corner, each written in a session of its own
@@ -444,9 +447,10 @@ each is listed in ``signoff/pending`` with its figure and run.
      - release 1.1
    * - antennas across a partition's edge (``scripts/antenna_strict.sh``)
      - 19 gates over the ratio of 200 in the merged GDS, worst 2,151 at a
-       top delay cell fed from ``u_pair3``'s command outputs; the block's
-       own abstract states no antenna areas either, so an integrator's
-       antenna check cannot see its edge nets as a whole
+       top delay cell fed from ``u_pair3``'s command outputs. Release 1.1's
+       abstract states no antenna areas either; the abstract that ``make
+       views`` writes now does, so an integrator's antenna check can judge
+       the nets across the block's edge
      - release 1.1
 
 Release 1.0 (commit bbde4a9) also missed the spare check at the top and

@@ -340,3 +340,25 @@ partition and 284,470 um2 at the top.
      - 0 (sign-off drc passes)
      - 17,505 synthesized
      - 51.2% placed, 56.2% final (top-logic region)
+   * - `pair-route-12 <top-route-12.rst>`_
+     - sgm_pair
+     - 59a69ec
+     - pin ECO with diodes beside gates within 10% of a cumulative antenna limit (19); strict antenna deck passes on its GDS; sign-off FAIL on one output at 300.96 fF against 300
+     - +0.077 sign-off
+     - 0.00 sign-off
+     - +0.080 sign-off
+     - 0
+     - 0 (sign-off drc passes)
+     - 37,030 synthesized
+     - 
+   * - `top-route-12 <top-route-12.rst>`_
+     - yerres_sgm
+     - 59a69ec
+     - 263 edge diodes after global placement and 88 from the pin ECO; every sign-off group of its own passes (levels fails with the partition); strict antenna deck: one partition gate at 207, from 19 gates up to 2,151
+     - +0.380 sign-off (+0.118 flat)
+     - 0.00 sign-off
+     - +0.069 sign-off (+0.069 flat)
+     - 0
+     - 0 (sign-off drc passes)
+     - 17,505 synthesized
+     - 

@@ -33,6 +33,14 @@ stand in `signoff/pending` and under Open items with their causes. The RTL
 is frozen (below). The partition's layout is
 shown in [doc/images/sgm_pair_routed.png](doc/images/sgm_pair_routed.png).
 
+Since release 1.1 the flow puts antenna diodes beside the partitions'
+inputs and the top gates they drive, and beside gates near a cumulative
+antenna limit. A build of that flow, not from a clean checkout (runs
+pair-route-12 and top-route-12), left one gate of the 19 over the ratio,
+at 207. Its partition missed sign-off on one output's capacitance, 0.96 fF
+over its limit, and so the top's levels check failed with it. Both are
+fixed in the pin ECO since then, but the current flow has not been built.
+
 ## RTL freeze and outline
 
 The RTL is frozen at the commit that adds this section. The outline follows
@@ -72,7 +80,7 @@ Runs are described in [runs/README.rst](runs/README.rst).
 | Utilization, final | reported beside the placed figure | `sgm_pair` 61.0%; top-logic region 56.2% | release 1.1 |
 | Outline | 7:1 strip, channels at most 50 um | 7923.04 x 1103.76 um (7.18:1), 40.32 um channels, as frozen | release 1.1 |
 | Routing overflow, router DRC | none | no overflow without `-allow_congestion` and 0 router violations at both levels, after the ECOs too | release 1.1 |
-| Antenna | none | sign-off's check passes at both levels; on the merged GDS the kit's deck, with a diode counted only where joined at or below the layer, finds 19 gates over 200 on nets across a partition's edge (worst 2,151) | release 1.1 |
+| Antenna | none | sign-off's check passes at both levels; on the merged GDS the kit's deck, with a diode counted only where joined at or below the layer, finds 19 gates over 200 on nets across a partition's edge (worst 2,151); one gate at 207 with the diodes of top-route-12 | release 1.1; top-route-12 |
 | Spares within 150 um of every cell | about 1% of cell area | `sgm_pair` 1.01% of cell area, 136.9 um at worst; top 1.21%, 141.3 um at worst | release 1.1 |
 | Decap or fill in every free site | 100% | 100% at both levels | release 1.1 |
 | Power at peak (all four pairs streaming while a set drains) |  | `sgm_pair` 78.1 mW in the window of bench `workload`; `yerres_sgm` 332.5 mW (each partition counted at its own run's 78.1 mW, an estimate) | release 1.1 |
@@ -137,6 +145,7 @@ empty `HOME`, all ended `12 passed, 0 failed`:
 | 4001a59 | 7, 4, 4 (default) | idle | 697 s |
 | a11e5bc | 3, 2, 2, lowest priority | newly installed, shared with a layout build | 886 s |
 | 8334e50 | 3, 2, 2, lowest priority | newly installed, shared with the release 1.1 build | 973 s |
+| 9691500 | 3, 2, 2, lowest priority | shared with a layout build | 895 s |
 
 Both levels' function runs use the top-level bench `yerres_sgm_tb` (the
 partition is tested where it stands, as `dut.u_pair0` to `dut.u_pair3`) and
@@ -172,12 +181,12 @@ step still counts them as survivors.
 |---|---|
 | `make pair-synth`, `pair-floorplan`, `pair-place`, `pair-cts` | `sgm_pair` stages, in `build/sgm_pair` |
 | `make pair-abstract` | LEF and one Liberty view per corner of the placed partition, for the top's synthesis |
-| `make pair-grt`, `pair-route`, `pair-eco`, `pair-final` | global route, detailed route, timing ECO on the routed database (slew, capacitance, setup and hold on extracted parasitics, antenna repair after its reroute), GDS |
+| `make pair-grt`, `pair-route`, `pair-eco`, `pair-final` | global route, detailed route, ECOs on the routed database (slew, capacitance, setup and hold on extracted parasitics, then the pin ECO twice, with a diode beside each gate within 10% of a cumulative antenna limit and antenna repair after each reroute), GDS |
 | `make pair-views` | the hand-off set in `build/views`: LEF, one Liberty view per corner (each in a session of its own), GDS, netlist, SPEF, mean clock latency per corner |
 | `make pair-fill` | the partition's filled GDS, clear of what the top draws over it; its sign-off judges it and the top merges it |
 | `make pair-scan`, `pair-picture`, `top-picture` | scan shift simulation; layout pictures |
-| `make top-synth` to `top-final`, `top-fill` | `yerres_sgm` stages in `build/yerres_sgm`, on the views in `build/views`, to the merged GDS, filled outside the partitions |
-| `make signoff` | every level from its sources to a filled GDS, then `scripts/signoff_all.sh`: `signoff run` of both levels, flat timing, scan shift of both levels, four-state reset and BIST fault injection on the final netlists, layout targets placed and final, spare and fill checks; prints where each stands |
+| `make top-synth` to `top-final`, `top-fill` | `yerres_sgm` stages in `build/yerres_sgm`, on the views in `build/views`, to the merged GDS, filled outside the partitions; antenna diodes beside the partitions' inputs and the top gates they drive go in after global placement, and the pin ECO adds those that later cells need |
+| `make signoff` | every level from its sources to a filled GDS, then `scripts/signoff_all.sh`: `signoff run` of both levels, flat timing, scan shift of both levels, four-state reset and BIST fault injection on the final netlists, layout targets placed and final, spare and fill checks, the strict antenna deck on the merged GDS; prints where each stands |
 | `make pair-report`, `top-report` | placed timing, utilization and congestion |
 | `make views` | the block's hand-off set in `build/block_views` from the top's final database and the partition's routed views (table below) |
 | `make pin-map` | `doc/pin_map.rst`, the pin and supply tables of the integration notes, from the abstract |
@@ -189,7 +198,7 @@ everything that is generated.
 | View | File in `build/block_views` | Target |
 |---|---|---|
 | merged, filled GDS that sign-off judged | `yerres_sgm.gds` | `make views` |
-| abstract: pins on their edges, supply pins on TopMetal2, obstructions Metal1 to TopMetal2 | `yerres_sgm.lef` | `make views` |
+| abstract: pins on their edges with their antenna areas, supply pins on TopMetal2, obstructions Metal1 to TopMetal2 | `yerres_sgm.lef` | `make views` |
 | timing views, one session a corner | `yerres_sgm_slow.lib`, `yerres_sgm_typ.lib`, `yerres_sgm_fast.lib` | `make views` |
 | final netlists with antenna diodes | `yerres_sgm.v`, `sgm_pair.v` | `make views` |
 | partition timing views (the top's netlist is timed by them) | `sgm_pair_slow.lib`, `sgm_pair_typ.lib`, `sgm_pair_fast.lib` | `make views` |
@@ -263,14 +272,26 @@ colon).
   layer judged. On release 1.1 it finds 19 gates over the ratio of 200:
   nine top delay cells fed from `u_pair3`'s command outputs (314 to 2,151),
   the chain inputs of the partitions (200 to 244), and one gate inside the
-  partition (201, also in the partition's GDS alone). A probe on the
-  release database put 1,114 diodes beside every partition input and every
-  top gate that a partition drives and routed them as an ECO: the deck then
-  found only the gate inside the partition. The legalizer moved 17
-  existing cells in that probe, clock loads among them, and the clock
-  trunk's slew grew, so the stage was not built into the flow: unchanged
-  cells must stay locked while the diodes are legalized. The gate inside
-  the partition needs the partition's own antenna repair with a margin.
+  partition (201, also in the partition's GDS alone). The flow now puts an
+  `sg13g2_antennanp` beside every partition input and every top gate that
+  a partition drives, on nets whose pins span 40 um or more, after global
+  placement, and the pin ECO adds those that later cells need. The pin ECO
+  also puts a diode beside each gate within 10% of a cumulative limit,
+  since the deck reads a few percent above the router's check. On
+  top-route-12 the deck found one gate left, `hold17278` inside `u_pair3`
+  at 207: 166 by the partition's own check, and the top's 35 um of wire to
+  `cmd_in_data[8]` did the rest. The pin ECO now gives each gate on an
+  input port's net a diode once it is over half of a limit. That build has
+  not run yet. A probe that put every diode in as an ECO on the routed
+  release database (release 1.1) moved 17 existing cells, clock loads
+  among them, and the final report read -1.15 ns of setup against +0.34,
+  so the diodes go in before detailed placement.
+- The partition of top-route-12 missed sign-off on one output,
+  `place13408/X` at 300.96 fF against 300 at slow. The pin ECO's reroute
+  had grown the net from 261 fF, and the report of violators that the ECO
+  read leaves out a miss under 1 fF. The pin ECO now takes outputs within
+  5% of their limit from the full report and runs twice at both levels.
+  A trial on that database upsized the buffer. Not yet built.
 - The trial route that the clock balance and the repair after global
   routing time against takes one trunk hop through the north strip, while
   the detailed route takes the corridor. The repair then pads `u_pair0`'s
