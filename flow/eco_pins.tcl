@@ -78,51 +78,35 @@ foreach pin [get_pins -of_objects [get_cells -filter "is_memory"] -filter "direc
   }
 }
 
-# pins near their slew limit
+# pins near their limits
 # The stage's own reroute took an SRAM address from under its 0.38 ns at
-# fast to 0.385. A pin within 5% of its limit counts as a miss here. The
-# report is read in picoseconds for its digits.
-set_cmd_units -time ps
-sta::redirect_string_begin
-report_check_types -max_slew -max_count 2000
-set report [sta::redirect_string_end]
-set_cmd_units -time ns
-set near 0
-foreach line [split $report \n] {
-  if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \((MET|VIOLATED)\)} $line -> pin limit slew slack]
-      && $slack < 0.05 * $limit && [lsearch -exact $misses [list slew $pin]] < 0} {
-    puts [format "eco_pins: %s at %.0f ps, within 5%% of its %.0f ps" $pin $slew $limit]
-    lappend misses [list slew $pin]
-    incr near
+# fast to 0.385, and the violators' report above leaves out a miss of
+# under 1 fF: sign-off read a buffer's output at 301 fF against its 300
+# that the report had passed (pair-route-12). A pin within 5% of its slew
+# or capacitance limit, or over it, counts as a miss here, read from the
+# full report in picoseconds and femtofarads for its digits.
+proc eco_pins_near {kind check units} {
+  upvar misses misses
+  set_cmd_units {*}$units
+  sta::redirect_string_begin
+  report_check_types $check -max_count 2000
+  set report [sta::redirect_string_end]
+  set_cmd_units -time ns -capacitance pF
+  set near 0
+  foreach line [split $report \n] {
+    if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \((MET|VIOLATED)\)} $line -> pin limit value slack]
+        && $slack < 0.05 * $limit && [lsearch -exact $misses [list $kind $pin]] < 0} {
+      puts [format "eco_pins: %s %s %.1f, within 5%% of its limit of %.1f" $pin $kind $value $limit]
+      lappend misses [list $kind $pin]
+      incr near
+    }
+  }
+  if {$near == 0 && ![regexp {Limit\s+\S+\s+Slack} $report]} {
+    error "eco_pins: no $kind table in the report"
   }
 }
-if {$near == 0 && ![regexp {Limit\s+Slew\s+Slack} $report]} {
-  error "eco_pins: no slew table in the report"
-}
-
-# outputs near their capacitance limit
-# The violators' report above leaves out a miss of under 1 fF: sign-off
-# read a buffer's output at 301 fF against its 300 that the report had
-# passed (pair-route-12). An output within 5% of its limit, or over it,
-# counts as a miss here, read in femtofarads. The slew list above is read
-# the same way.
-set_cmd_units -capacitance fF
-sta::redirect_string_begin
-report_check_types -max_capacitance -max_count 2000
-set report [sta::redirect_string_end]
-set_cmd_units -capacitance pF
-set near 0
-foreach line [split $report \n] {
-  if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \((MET|VIOLATED)\)} $line -> pin limit load slack]
-      && $slack < 0.05 * $limit && [lsearch -exact $misses [list capacitance $pin]] < 0} {
-    puts [format "eco_pins: %s drives %.1f fF, within 5%% of its %.0f fF" $pin $load $limit]
-    lappend misses [list capacitance $pin]
-    incr near
-  }
-}
-if {$near == 0 && ![regexp {Limit\s+Cap\s+Slack} $report]} {
-  error "eco_pins: no capacitance table in the report"
-}
+eco_pins_near slew -max_slew {-time ps}
+eco_pins_near capacitance -max_capacitance {-capacitance fF}
 puts "eco_pins: [llength $misses] pins over their limits"
 
 proc eco_pins_iterm {name} {
