@@ -189,7 +189,29 @@ proc eco_place_and_route {before output {extra_nets {}} {ordered_nets {}}} {
     set decaps $kept
   }
   puts "eco: [llength $new_cells] new or resized cells, $removed decap cells removed"
+
+  # The clock tree's cells and registers stay put: a clock load cell that
+  # made room for a diode took its tree net's wire with it (top-route-12).
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]
+        || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+        break
+      }
+    }
+  }
   detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
 
   # every change, for the run record
   set changes [open $::env(REPORTS_DIR)/${output}_changes.txt w]

@@ -205,9 +205,37 @@ Not done on this build: the ``--release`` runs, ``make views``, and the
 layout pictures. It is not a release, and ``runs/signoff.csv`` keeps
 release 1.1's figures.
 
+Trials of the later pin ECO
+---------------------------
+
+The pin ECO of the current flow ran as a trial on this build's final
+databases, whose results were not kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Result
+   * - partition, ``5_route``
+     - ``place13408`` (301.0 fF), ``output4647``, ``place12474`` and
+       ``place13406`` upsized to ``sg13g2_buf_2``; diodes beside five
+       gates on input ports' nets (``hold17278`` among them) and five near
+       a limit elsewhere
+   * - top, ``5_route``
+     - no pin near its slew or capacitance limit; 17 diodes near
+       cumulative limits and 57 edge diodes for sites whose diode the
+       legalizer had put over 20 um away (the pixel inputs, whose nets
+       span over 40 um once routed); no router violation. The legalizer
+       moved 17 existing cells, the clock load ``clkload237`` among them
+
+Since then the ECOs hold the clock tree's cells and the registers in
+place while they legalize (``flow/eco_route.tcl``). The same trial on the
+top then moved 16 existing cells, spare gates, logic inverters and two
+diodes, none on a clock net, and routed with no violation.
+
 Next
 ----
 
 One ``make signoff`` from a clean checkout of the current flow, which adds
-to this build the pin ECO's second pass, its capacitance margin and its
-diodes on input ports' nets.
+to this build the pin ECO's second pass, its capacitance margin, its
+diodes on input ports' nets and the held clock cells.

@@ -290,8 +290,10 @@ colon).
   `place13408/X` at 300.96 fF against 300 at slow. The pin ECO's reroute
   had grown the net from 261 fF, and the report of violators that the ECO
   read leaves out a miss under 1 fF. The pin ECO now takes outputs within
-  5% of their limit from the full report and runs twice at both levels.
-  A trial on that database upsized the buffer. Not yet built.
+  5% of their limit from the full report and runs twice at both levels,
+  and every ECO now holds the clock tree's cells and the registers while
+  it legalizes. A trial on that database upsized the buffer. Not yet
+  built.
 - The trial route that the clock balance and the repair after global
   routing time against takes one trunk hop through the north strip, while
   the detailed route takes the corridor. The repair then pads `u_pair0`'s
