@@ -146,6 +146,7 @@ empty `HOME`, all ended `12 passed, 0 failed`:
 | a11e5bc | 3, 2, 2, lowest priority | newly installed, shared with a layout build | 886 s |
 | 8334e50 | 3, 2, 2, lowest priority | newly installed, shared with the release 1.1 build | 973 s |
 | 9691500 | 3, 2, 2, lowest priority | shared with a layout build | 895 s |
+| 03785dc | 7, 4, 4 (default) | idle | 648 s |
 
 Both levels' function runs use the top-level bench `yerres_sgm_tb` (the
 partition is tested where it stands, as `dut.u_pair0` to `dut.u_pair3`) and
