@@ -11,9 +11,9 @@ pins as described here. Ports, registers and word formats are in the
 interface description, and the function in the specification.
 
 Figures name the run that made them. Both levels read SIGNOFF PASS at
-release 1.1 (commit 8334e50, with the layouts of runs pair-route-11 and
-top-route-11), and two of the project's own checks miss (Open items
-below), so the block is not signed off.
+release 1.2 (commit a9f7fc1, one build from a clean checkout), and one of
+the project's own checks misses (Open items below), so the block is not
+signed off.
 
 Hand-off views
 --------------
@@ -135,14 +135,14 @@ straps.
      - Value
      - Run
    * - power at peak (all four pairs in mid-frame while a set drains)
-     - 332.5 mW
-     - release 1.1, sign-off
+     - 332.1 mW
+     - release 1.2, sign-off
    * - current at peak, at 1.20 V
      - 277 mA
-     - release 1.1, power over the typical supply
+     - release 1.2, power over the typical supply
    * - static drop at peak, top level
-     - 5.0 mV (0.41%) on VDD, 5.7 mV (0.47%) on VSS
-     - release 1.1, sign-off
+     - 4.7 mV (0.39%) on VDD, 5.0 mV (0.42%) on VSS
+     - release 1.2, sign-off
 
 Clocks
 ------
@@ -181,17 +181,17 @@ clock, with 5% on-chip variation on cells and wires.
      - ``pclk`` mean register arrival (ns)
      - Run
    * - slow (1.08 V, 125 C)
-     - 7.517
-     - 0.873
-     - release 1.1
+     - 7.197
+     - 0.858
+     - release 1.2
    * - typical (1.20 V, 25 C)
-     - 5.001
-     - 0.559
-     - release 1.1
+     - 4.801
+     - 0.549
+     - release 1.2
    * - fast (1.32 V, -40 C)
-     - 3.617
-     - 0.380
-     - release 1.1
+     - 3.469
+     - 0.372
+     - release 1.2
 
 These are the figures of ``make views`` on the final layout (files
 ``yerres_sgm_CORNER.latency``). The timing views' clock-tree arcs are not an
@@ -199,8 +199,8 @@ insertion delay to balance to, since on the layout of top-route-6 the slow view 
 6.142 ns as its minimum clock-tree path and 3.777 ns as its maximum.
 
 The partitions' mean register arrivals lie within 0.15 ns of the top's
-except for ``u_pair3`` at fast (0.196 ns early): -0.093 to +0.106 ns at
-slow and -0.196 to -0.037 ns at fast (release 1.1, flat timing of the top
+except for ``u_pair3`` at fast (0.185 ns early): -0.135 to +0.122 ns at
+slow and -0.185 to -0.041 ns at fast (release 1.2, flat timing of the top
 with its four partitions, ``scripts/flat_timing.sh``). Setup and hold
 across the hierarchy pass in every mode at both corners in the same run.
 
@@ -315,17 +315,17 @@ mixes the two clocks, so no chain has a lockup latch.
        ``u_pair0``, back east through partition chain k + 4 of ``u_pair0``
        to ``u_pair3``, to ``scan_out[k]``
      - 4,544, 4,560, 4,568 and 4,564
-     - release 1.1, shift simulation of the final netlists
+     - release 1.2, shift simulation of the final netlists
    * - 4 to 6
      - ``clk``
      - the top's ``clk`` flops in equal shares
      - 1,126, 1,128 and 1,128
-     - release 1.1, shift simulation of the final netlists
+     - release 1.2, shift simulation of the final netlists
    * - 7
      - ``pclk``
      - the top's ``pclk`` flops
      - 93
-     - release 1.1, shift simulation of the final netlists
+     - release 1.2, shift simulation of the final netlists
 
 The chains are stitched by location after global placement
 (``flow/yerres_sgm/scan_chains.tcl`` and ``flow/sgm_pair/scan_chains.tcl``),
@@ -401,7 +401,7 @@ top's 512-word macros need 5,120 cycles and the partitions' 256-word macros
 ``CTRL`` write, and 5,138 cycles after a rising edge of ``bist_start``
 (44.6 us at 115.2 MHz), in every case of the BIST fault injection
 (``tests/checks/bist_faults.sh``, also ``make bist-netlist``) on the final
-netlists of release 1.1, and on the RTL. BIST is timed in mode
+netlists of release 1.2, and on the RTL. BIST is timed in mode
 ``bist``, with ``test_mode`` and ``scan_en`` low.
 
 Power
@@ -415,8 +415,8 @@ Power
      - Run
    * - peak: all four pairs streaming while a set drains at full rate
        (the window of bench run ``workload`` from row 16 of frame 2)
-     - 332.5 mW
-     - release 1.1, sign-off
+     - 332.1 mW
+     - release 1.2, sign-off
    * - sustained: four frames per pair at the minimum periods, stream ready
        three cycles in four (bench run ``workload``)
      - 280.3 mW
@@ -426,13 +426,13 @@ Both figures come from sign-off's power analysis of the top with each
 partition counted at its own run's figure, so they are estimates for the
 partitions' share. The partition alone draws 78.1 mW in the peak window,
 with a static drop of 0.074% on VDD and 0.066% on VSS inside it
-(release 1.1, the partition's sign-off).
+(release 1.2, the partition's sign-off).
 
 Open items
 ----------
 
-Both levels read SIGNOFF PASS. Two of the project's own checks miss, and
-each is listed in ``signoff/pending`` with its figure and run.
+Both levels read SIGNOFF PASS. One of the project's own checks misses,
+and it is listed in ``signoff/pending`` with its figure and run.
 
 .. list-table::
    :header-rows: 1
@@ -441,17 +441,18 @@ each is listed in ``signoff/pending`` with its figure and run.
      - Figure
      - Run
    * - clock arrival (flat timing)
-     - ``u_pair3`` 0.196 ns early at fast against the top's registers,
+     - ``u_pair3`` 0.185 ns early at fast against the top's registers,
        0.15 ns allowed; setup and hold across the hierarchy pass in every
        mode and corner
-     - release 1.1
-   * - antennas across a partition's edge (``scripts/antenna_strict.sh``)
-     - 19 gates over the ratio of 200 in the merged GDS, worst 2,151 at a
-       top delay cell fed from ``u_pair3``'s command outputs. Release 1.1's
-       abstract states no antenna areas either; the abstract that ``make
-       views`` writes now does, so an integrator's antenna check can judge
-       the nets across the block's edge
-     - release 1.1
+     - release 1.2
+
+The kit's antenna deck on the merged GDS, with a diode counted only where
+it is joined at or below the layer judged (``scripts/antenna_strict.sh``),
+passes at release 1.2. Release 1.1 had 19 gates over the ratio of 200 on
+nets across a partition's edge. The abstract that ``make views`` writes
+states each signal pin's gate and diffusion areas and partial metal and
+cut areas, so the chip's antenna check can judge the nets across the
+block's edge.
 
 Release 1.0 (commit bbde4a9) also missed the spare check at the top and
 had no Metal5 straps in the channels. Both are closed at release 1.1.

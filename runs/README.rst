@@ -362,3 +362,25 @@ partition and 284,470 um2 at the top.
      - 0 (sign-off drc passes)
      - 17,505 synthesized
      - 
+   * - `release-1.2 <release-1.2.rst>`_
+     - sgm_pair
+     - a9f7fc1
+     - release 1.2: ``make signoff`` from a clean checkout, sign-off PASS, release run PASS; 28 antenna diodes from the pin ECO, two pin ECO passes
+     - +0.083 sign-off
+     - 0.00 sign-off
+     - +0.079 sign-off
+     - 0
+     - 0 (sign-off drc passes)
+     - 37,030 synthesized
+     - 54.2% placed, 61.0% final
+   * - `release-1.2 <release-1.2.rst>`_
+     - yerres_sgm
+     - a9f7fc1
+     - release 1.2: ``make signoff`` from a clean checkout, sign-off PASS, release run PASS; 266 edge diodes and 105 from the pin ECO; strict antenna deck passes on the merged GDS
+     - +0.505 sign-off (+0.125 flat)
+     - 0.00 sign-off
+     - +0.096 sign-off (+0.095 flat)
+     - 0
+     - 0 (sign-off drc passes)
+     - 17,505 synthesized
+     - 51.3% placed, 56.1% final (top-logic region)

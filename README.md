@@ -12,34 +12,25 @@ points, deviations and head-wear figures on a 32-bit AXI4-Stream. It is
 configured over APB3 on its own clock, and March C- memory BIST covers all
 twenty SRAM macros.
 
-![yerres_sgm at release 1.1: four partitions on one pitch, then the top-logic region at the east end](doc/images/yerres_sgm_routed.png)
+![yerres_sgm at release 1.2: four partitions on one pitch, then the top-logic region at the east end](doc/images/yerres_sgm_routed.png)
 
-Release 1.1 (commit 8334e50, below) was built by one `make signoff` from a
+Release 1.2 (commit a9f7fc1, below) was built by one `make signoff` from a
 clean checkout: `sgm_pair` and `yerres_sgm` from their sources to routed,
 filled GDS at full size, the top's GDS merging the partition's own filled
 GDS. `signoff run` reads SIGNOFF PASS at both levels, with `--record` and
-again with `--release`.
+again with `--release`. The kit's antenna deck on the merged GDS, with a
+diode counted only where it is joined at or below the layer judged, passes
+as well, since the flow now puts antenna diodes beside the partitions'
+inputs and the top gates they drive.
 
-The design is **not signed off**, since two of the project's own checks
-miss. Flat timing across the hierarchy passes setup and hold in every mode
-and corner, but the partitions' clock arrival misses the 0.15 ns of the
-specification at the fast corner: `u_pair3` sees the clock 0.196 ns before
-the top's registers. Four different attempts have missed this target. And
-the kit's antenna deck, run on the merged GDS with a diode counted only
-where it is joined at or below the layer judged, finds 19 gates over the
-ratio of 200 on nets that cross a partition's edge (worst 2,151), which
-sign-off's antenna check cannot see through the partition's abstract. Both
-stand in `signoff/pending` and under Open items with their causes. The RTL
-is frozen (below). The partition's layout is
-shown in [doc/images/sgm_pair_routed.png](doc/images/sgm_pair_routed.png).
-
-Since release 1.1 the flow puts antenna diodes beside the partitions'
-inputs and the top gates they drive, and beside gates near a cumulative
-antenna limit. A build of that flow, not from a clean checkout (runs
-pair-route-12 and top-route-12), left one gate of the 19 over the ratio,
-at 207. Its partition missed sign-off on one output's capacitance, 0.96 fF
-over its limit, and so the top's levels check failed with it. Both are
-fixed in the pin ECO since then, but the current flow has not been built.
+The design is **not signed off**, since one of the project's own checks
+misses. Flat timing across the hierarchy passes setup and hold in every
+mode and corner, but the partitions' clock arrival misses the 0.15 ns of
+the specification at the fast corner: `u_pair3` sees the clock 0.185 ns
+before the top's registers. Four different attempts have missed this
+target. It stands in `signoff/pending` and under Open items with its
+cause. The RTL is frozen (below). The partition's layout is shown in
+[doc/images/sgm_pair_routed.png](doc/images/sgm_pair_routed.png).
 
 ## RTL freeze and outline
 
@@ -60,40 +51,38 @@ a failing test.
 
 ## Targets and measured results
 
-Measured figures after routing come from the build of release 1.1 (one
-`make signoff` from a clean checkout of commit 8334e50). Its sign-off
-figures and layout pictures are the same as those of runs pair-route-11 and
-top-route-11. Figures before
+Measured figures after routing come from the build of release 1.2 (one
+`make signoff` from a clean checkout of commit a9f7fc1). Figures before
 the clock tree use ideal clocks and placement parasitics and are estimates.
 Runs are described in [runs/README.rst](runs/README.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup, every mode and corner | 8.680 ns, 5% OCV, 0.26 ns | `sgm_pair` +0.169 ns at slow; `yerres_sgm` +0.417 ns at slow (sign-off, partitions by their views); +0.210 ns flat | release 1.1 (pair-route-11, top-route-11) |
-| Hold, every corner | 0.05 ns uncertainty | `sgm_pair` +0.080 ns; `yerres_sgm` +0.101 ns (sign-off); +0.096 ns flat | release 1.1 |
-| Clock arrival, partitions against the top | within 0.15 ns at every corner | -0.093 to +0.106 ns at slow, -0.196 to -0.037 ns at fast (`u_pair3` at fast over 0.15) (flat timing) | release 1.1 |
-| Port skew, partition | 0.5 ns | 0.428 ns | release 1.1 |
-| Profiles per second per pair | at least 1,700 | 1,731 (bench `workload`, RTL) | release 1.1 |
-| Partition cells | 34,000 expected (the limits' `cells`); sign-off's bar is 1.5 times that, 51,000 | 37,030 after synthesis (sign-off figure synth_cells; `DISPARITIES` = 24) | release 1.1 |
-| Top cells | 26,000 expected (the limits' `cells`); sign-off's bar is 1.5 times that, 39,000 | 17,505 after synthesis (sign-off figure synth_cells) | release 1.1 |
-| Utilization, placed | 54% partition, 52% top logic | 54.2%, 51.2% in the outline frozen at 53.9% and 51.6% | release 1.1 |
-| Utilization, final | reported beside the placed figure | `sgm_pair` 61.0%; top-logic region 56.2% | release 1.1 |
-| Outline | 7:1 strip, channels at most 50 um | 7923.04 x 1103.76 um (7.18:1), 40.32 um channels, as frozen | release 1.1 |
-| Routing overflow, router DRC | none | no overflow without `-allow_congestion` and 0 router violations at both levels, after the ECOs too | release 1.1 |
-| Antenna | none | sign-off's check passes at both levels; on the merged GDS the kit's deck, with a diode counted only where joined at or below the layer, finds 19 gates over 200 on nets across a partition's edge (worst 2,151); one gate at 207 with the diodes of top-route-12 | release 1.1; top-route-12 |
-| Spares within 150 um of every cell | about 1% of cell area | `sgm_pair` 1.01% of cell area, 136.9 um at worst; top 1.21%, 141.3 um at worst | release 1.1 |
-| Decap or fill in every free site | 100% | 100% at both levels | release 1.1 |
-| Power at peak (all four pairs streaming while a set drains) |  | `sgm_pair` 78.1 mW in the window of bench `workload`; `yerres_sgm` 332.5 mW (each partition counted at its own run's 78.1 mW, an estimate) | release 1.1 |
-| Static IR drop at peak | 0.6% partition, 1.0% top | `sgm_pair` 0.074% VDD, 0.066% VSS; `yerres_sgm` 0.41% VDD, 0.47% VSS at six TopMetal2 taps per rail | release 1.1 |
-| Capacitance, slew, fanout | Liberty limits | `sgm_pair` passes (worst SRAM output 13.7 fF against 64 at slow, worst slew `A_DIN[37]` 0.565 ns against 0.595); `yerres_sgm` passes | release 1.1 |
-| Parasitics of every routed net | complete | passes at both levels; every loaded net of the top is read whole | release 1.1 |
-| DRC, LVS | clean | `sgm_pair` DRC and LVS pass on its filled GDS; top DRC (main rules; sign-off runs the kit's extra rules only below 10,000 cells) and LVS pass on the merged, filled GDS with the partition taken from its own run | release 1.1 |
-| Scan shift through every chain | passes | `sgm_pair` 8 chains of 565 to 571 flops, 0 errors; top chains 0 to 7 through the four partitions, 0 errors | release 1.1 |
-| Four-state reset, BIST on the final netlists | pass | four-state reset passes; March C- passes fault-free and with one stuck cell in each of the 20 macros, exactly that macro failing, from APB and from the pin (`bist_done` after 5,143 and 5,138 cycles) | release 1.1 |
-| Gate simulation | every run passes | `sgm_pair` passes; `yerres_sgm` passes | release 1.1 |
-| RTL against the final netlist | proved | `sgm_pair` passes, with 59 of 15,386 compare points (`u_winner.best_index` and others) resting on 20,000 random cycles rather than a proof; `yerres_sgm` passes, with 4 of 11,575 (`u_registration.wear` bits) resting on random cycles | release 1.1 |
-| Bench coverage, lines and branches | 90% | `sgm_pair` 98.8% and 98.9% by the top-level bench alone; `yerres_sgm` 98.7% and 98.2% by the top-level bench alone | release 1.1 |
-| Mutants caught, all and control | 85% and 70% | `sgm_pair` 30 of 30 and 18 of 20 by the top-level bench alone, which a release counts (30 and 20 of 20 with the extra benches); `yerres_sgm` 27 of 30 and 20 of 20 (27 of 30 and 17 of 20 by the top-level bench alone) | release 1.1 |
+| Core clock, setup, every mode and corner | 8.680 ns, 5% OCV, 0.26 ns | `sgm_pair` +0.083 ns at slow; `yerres_sgm` +0.505 ns at slow (sign-off, partitions by their views); +0.125 ns flat | release 1.2 |
+| Hold, every corner | 0.05 ns uncertainty | `sgm_pair` +0.079 ns; `yerres_sgm` +0.096 ns (sign-off); +0.095 ns flat | release 1.2 |
+| Clock arrival, partitions against the top | within 0.15 ns at every corner | -0.135 to +0.122 ns at slow, -0.185 to -0.041 ns at fast (`u_pair3` at fast over 0.15) (flat timing) | release 1.2 |
+| Port skew, partition | 0.5 ns | 0.432 ns | release 1.2 |
+| Profiles per second per pair | at least 1,700 | 1,731 (bench `workload`, RTL) | release 1.2 |
+| Partition cells | 34,000 expected (the limits' `cells`); sign-off's bar is 1.5 times that, 51,000 | 37,030 after synthesis (sign-off figure synth_cells; `DISPARITIES` = 24) | release 1.2 |
+| Top cells | 26,000 expected (the limits' `cells`); sign-off's bar is 1.5 times that, 39,000 | 17,505 after synthesis (sign-off figure synth_cells) | release 1.2 |
+| Utilization, placed | 54% partition, 52% top logic | 54.2%, 51.3% in the outline frozen at 53.9% and 51.6% | release 1.2 |
+| Utilization, final | reported beside the placed figure | `sgm_pair` 61.0%; top-logic region 56.1% | release 1.2 |
+| Outline | 7:1 strip, channels at most 50 um | 7923.04 x 1103.76 um (7.18:1), 40.32 um channels, as frozen | release 1.2 |
+| Routing overflow, router DRC | none | no overflow without `-allow_congestion` and 0 router violations at both levels, after the ECOs too | release 1.2 |
+| Antenna | none | sign-off's check passes at both levels; on the merged GDS the kit's deck, with a diode counted only where joined at or below the layer, finds no gate over its ratio (19 gates up to 2,151 in release 1.1) | release 1.2 |
+| Spares within 150 um of every cell | about 1% of cell area | `sgm_pair` 1.01% of cell area, 136.9 um at worst; top 1.22%, 141.5 um at worst | release 1.2 |
+| Decap or fill in every free site | 100% | 100% at both levels | release 1.2 |
+| Power at peak (all four pairs streaming while a set drains) |  | `sgm_pair` 78.1 mW in the window of bench `workload`; `yerres_sgm` 332.1 mW (each partition counted at its own run's 78.1 mW, an estimate) | release 1.2 |
+| Static IR drop at peak | 0.6% partition, 1.0% top | `sgm_pair` 0.074% VDD, 0.066% VSS; `yerres_sgm` 0.39% VDD, 0.42% VSS at six TopMetal2 taps per rail | release 1.2 |
+| Capacitance, slew, fanout | Liberty limits | `sgm_pair` passes (worst capacitance `_43460_/Y` 289.4 fF against 300 at slow, worst slew `A_DIN[37]` 0.558 ns against 0.595); `yerres_sgm` passes | release 1.2 |
+| Parasitics of every routed net | complete | passes at both levels; every loaded net of the top is read whole | release 1.2 |
+| DRC, LVS | clean | `sgm_pair` DRC and LVS pass on its filled GDS; top DRC (main rules; sign-off runs the kit's extra rules only below 10,000 cells) and LVS pass on the merged, filled GDS with the partition taken from its own run | release 1.2 |
+| Scan shift through every chain | passes | `sgm_pair` 8 chains of 565 to 571 flops, 0 errors; top chains 0 to 7 through the four partitions, 0 errors | release 1.2 |
+| Four-state reset, BIST on the final netlists | pass | four-state reset passes; March C- passes fault-free and with one stuck cell in each of the 20 macros, exactly that macro failing, from APB and from the pin (`bist_done` after 5,143 and 5,138 cycles) | release 1.2 |
+| Gate simulation | every run passes | `sgm_pair` passes; `yerres_sgm` passes | release 1.2 |
+| RTL against the final netlist | proved | `sgm_pair` passes, with 59 of 15,386 compare points (`u_winner.best_index` and others) resting on 20,000 random cycles rather than a proof; `yerres_sgm` passes, with 4 of 11,575 (`u_registration.wear` bits) resting on random cycles | release 1.2 |
+| Bench coverage, lines and branches | 90% | `sgm_pair` 98.8% and 98.9% by the top-level bench alone; `yerres_sgm` 98.7% and 98.2% by the top-level bench alone | release 1.2 |
+| Mutants caught, all and control | 85% and 70% | `sgm_pair` 30 of 30 and 18 of 20 by the top-level bench alone, which a release counts (30 and 20 of 20 with the extra benches); `yerres_sgm` 27 of 30 and 20 of 20 (27 of 30 and 17 of 20 by the top-level bench alone) | release 1.2 |
 
 `DISPARITIES` is 24 rather than the planned 32: at 32 the partition had
 46,550 cells after synthesis, and 24 is the accepted value nearest the plan
@@ -182,7 +171,7 @@ step still counts them as survivors.
 |---|---|
 | `make pair-synth`, `pair-floorplan`, `pair-place`, `pair-cts` | `sgm_pair` stages, in `build/sgm_pair` |
 | `make pair-abstract` | LEF and one Liberty view per corner of the placed partition, for the top's synthesis |
-| `make pair-grt`, `pair-route`, `pair-eco`, `pair-final` | global route, detailed route, ECOs on the routed database (slew, capacitance, setup and hold on extracted parasitics, then the pin ECO twice, with a diode beside each gate within 10% of a cumulative antenna limit and antenna repair after each reroute), GDS |
+| `make pair-grt`, `pair-route`, `pair-eco`, `pair-final` | global route, detailed route, ECOs on the routed database (slew, capacitance, setup and hold on extracted parasitics, then the pin ECO twice, with a diode beside each gate over 90% of a cumulative antenna limit, or over 50% on an input port's net, and antenna repair after each reroute), GDS |
 | `make pair-views` | the hand-off set in `build/views`: LEF, one Liberty view per corner (each in a session of its own), GDS, netlist, SPEF, mean clock latency per corner |
 | `make pair-fill` | the partition's filled GDS, clear of what the top draws over it; its sign-off judges it and the top merges it |
 | `make pair-scan`, `pair-picture`, `top-picture` | scan shift simulation; layout pictures |
@@ -222,25 +211,32 @@ everything that is generated.
 | `doc` | specification, interface, design review |
 | `runs` | run table and records |
 
-## Release 1.1
+## Release 1.2
 
 | Item | Value |
 |---|---|
-| Tag | `v1.1` |
-| Commit built | 8334e50; the commits from there up to the tag add the antenna check to `scripts/signoff_all.sh` and change documents and run records |
-| Build | one `make signoff` in a fresh clone with an empty `build` folder on a newly installed machine: 190 min to both filled GDS, 295 min in all |
+| Tag | `v1.2` |
+| Commit built | a9f7fc1; the commits from there up to the tag change documents, run records, the pictures and `signoff/pending` |
+| Build | one `make signoff` in a fresh clone with an empty `build` folder: 170 min to both filled GDS, 270 min in all |
 | `signoff run signoff/sgm_pair.toml --release` | SIGNOFF PASS, 30 groups |
 | `signoff run signoff/yerres_sgm.toml --release` | SIGNOFF PASS, 31 groups |
-| Own checks | scan shift of both levels, four-state reset, BIST fault injection, layout targets, spare and fill checks of both levels: pass; flat timing (clock arrival at fast) and the antenna deck on the merged GDS (`scripts/antenna_strict.sh`, run after the build): fail |
-| Record | [runs/release-1.1.rst](runs/release-1.1.rst); the worst flat paths are those of [runs/top-route-11-paths.txt](runs/top-route-11-paths.txt) |
+| Own checks | scan shift of both levels, four-state reset, BIST fault injection, layout targets, spare and fill checks of both levels, the antenna deck on the merged GDS (`scripts/antenna_strict.sh`): pass; flat timing (clock arrival at fast): fail |
+| Record | [runs/release-1.2.rst](runs/release-1.2.rst); the worst flat paths and the clock arrivals are in [runs/release-1.2-paths.txt](runs/release-1.2-paths.txt) |
 
-Release 1.0 (tag `v1.0`, commit bbde4a9, [runs/release-1.0.rst](runs/release-1.0.rst))
-also missed the top's spare check (a repair buffer in a channel 702.7 um
-from the nearest group) and had no Metal5 straps in the channels. Both are
-closed at release 1.1: the top's spare groups stand on a hexagonal lattice
-of 140 um reach with a top-up in the pin ECO, and every channel holds 24
-Metal5 straps of each net on two TopMetal1 pairs (runs top-route-10 and
-top-route-11).
+Release 1.1 (tag `v1.1`, commit 8334e50, [runs/release-1.1.rst](runs/release-1.1.rst))
+also missed the antenna deck on the merged GDS: 19 gates over the ratio of
+200 on nets across a partition's edge, up to 2,151 at top delay cells fed
+from `u_pair3`'s command outputs. The partition's abstract states no gate
+or diffusion area, so the flow's antenna repair and sign-off's antenna
+check see only the top's part of such a net. Since release 1.2 the top
+puts an `sg13g2_antennanp` beside every partition input and every top gate
+that a partition drives, on nets whose pins span 40 um or more, after
+global placement, and the pin ECO tops them up at both levels and puts a
+diode beside each gate over 90% of a cumulative limit, or over 50% on an
+input port's net (runs top-route-12 and release 1.2). Release 1.0 (tag
+`v1.0`, commit bbde4a9, [runs/release-1.0.rst](runs/release-1.0.rst)) also
+missed the top's spare check and had no Metal5 straps in the channels,
+both closed at release 1.1.
 
 ## Open items
 
@@ -248,16 +244,16 @@ Each miss of a sign-off run is listed in `signoff/pending` with its figure,
 and so is each miss of the project's own checks (under a key without a
 colon).
 
-- Clock arrival (R10): the partitions see the clock -0.093 to +0.106 ns
-  from the top's registers at slow and -0.196 to -0.037 ns at fast (flat
-  timing, release 1.1), against 0.15. Their order reverses between the
+- Clock arrival (R10): the partitions see the clock -0.135 to +0.122 ns
+  from the top's registers at slow and -0.185 to -0.041 ns at fast (flat
+  timing, release 1.2), against 0.15. Their order reverses between the
   corners: the clock reaches `u_pair0` over three trunk hops of 1,676 um,
   mostly wire delay, and `u_pair3` over none, and the trims that make up the
   difference are cells, which slow down more than wire from fast to slow.
   One trim count per spine leaf fits one corner. Four attempts (trims on a
   trial route, a wide trunk rule, the routed clock ECO, and the clock ECO on
   corrected views in top-route-7) have missed it. Flat hold passes with
-  +0.096 ns. Matched branches with equal buffer counts and equal wire from a
+  +0.095 ns. Matched branches with equal buffer counts and equal wire from a
   common point were not built. By the floorplan (reasoning, not a run):
   buffers stand only in the channels and the top-logic region, and a
   partition is crossed only in its Metal5 corridor, so each hop across a
@@ -265,41 +261,19 @@ colon).
   at a time. Equal wire would need up to three extra pitch-long hops for
   `u_pair3` inside the top-logic region (1,161 x 1,089 um), which a chain
   of such hops that ends back at the channel does not fit.
-- Antennas across a partition's edge: the partition's abstract states no
-  gate or diffusion area, so the flow's antenna repair and sign-off's
-  antenna check see only the top's side of a net that crosses the edge.
-  `scripts/antenna_strict.sh` runs the kit's antenna deck on the merged GDS
-  with a diode or driver counted only where it is joined at or below the
-  layer judged. On release 1.1 it finds 19 gates over the ratio of 200:
-  nine top delay cells fed from `u_pair3`'s command outputs (314 to 2,151),
-  the chain inputs of the partitions (200 to 244), and one gate inside the
-  partition (201, also in the partition's GDS alone). The flow now puts an
-  `sg13g2_antennanp` beside every partition input and every top gate that
-  a partition drives, on nets whose pins span 40 um or more, after global
-  placement, and the pin ECO adds those that later cells need. The pin ECO
-  also puts a diode beside each gate within 10% of a cumulative limit,
-  since the deck reads a few percent above the router's check. On
-  top-route-12 the deck found one gate left, `hold17278` inside `u_pair3`
-  at 207: 166 by the partition's own check, and the top's 35 um of wire to
-  `cmd_in_data[8]` did the rest. The pin ECO now gives each gate on an
-  input port's net a diode once it is over half of a limit. That build has
-  not run yet. A probe that put every diode in as an ECO on the routed
-  release database (release 1.1) moved 17 existing cells, clock loads
-  among them, and the final report read -1.15 ns of setup against +0.34,
-  so the diodes go in before detailed placement.
-- The partition of top-route-12 missed sign-off on one output,
-  `place13408/X` at 300.96 fF against 300 at slow. The pin ECO's reroute
-  had grown the net from 261 fF, and the report of violators that the ECO
-  read leaves out a miss under 1 fF. The pin ECO now takes outputs within
-  5% of their limit from the full report and runs twice at both levels,
-  and every ECO now holds the clock tree's cells and the registers while
-  it legalizes. A trial on that database upsized the buffer. Not yet
-  built.
+- Sign-off's antenna check at the top notes that the inputs of `sgm_pair`
+  are not checked, since the partition's LEF, which the top's flow and
+  sign-off read, carries no `ANTENNAGATEAREA`. The strict deck on the
+  merged GDS (`scripts/antenna_strict.sh`) reads the partition's gates in
+  all four copies and stands in for that part. The block LEF of `make
+  views` does carry antenna areas, but the partition's abstract does not
+  yet.
 - The trial route that the clock balance and the repair after global
   routing time against takes one trunk hop through the north strip, while
   the detailed route takes the corridor. The repair then pads `u_pair0`'s
   pixel inputs against a clock that the trial route makes late: 118 hold
-  buffers (top-route-11 and release 1.1), which stay in the layout.
+  buffers in top-route-11 and release 1.1, which stay in the layout (not
+  counted again in release 1.2).
 - Three mutants at the top survive sign-off's benches. Each is proved
   equivalent by `tests/checks/mutant_proofs.sh` under the assumptions listed
   in doc/verification.rst: `test_mode` low for the access crossing, registers
