@@ -136,6 +136,7 @@ empty `HOME`, all ended `12 passed, 0 failed`:
 | 8334e50 | 3, 2, 2, lowest priority | newly installed, shared with the release 1.1 build | 973 s |
 | 9691500 | 3, 2, 2, lowest priority | shared with a layout build | 895 s |
 | 03785dc | 7, 4, 4 (default) | idle | 648 s |
+| 088c918 | 7, 4, 4 (default) | idle | 615 s |
 
 Both levels' function runs use the top-level bench `yerres_sgm_tb` (the
 partition is tested where it stands, as `dut.u_pair0` to `dut.u_pair3`) and
@@ -252,9 +253,10 @@ colon).
   difference are cells, which slow down more than wire from fast to slow.
   One trim count per spine leaf fits one corner. Four attempts (trims on a
   trial route, a wide trunk rule, the routed clock ECO, and the clock ECO on
-  corrected views in top-route-7) have missed it. Flat hold passes with
-  +0.095 ns. Matched branches with equal buffer counts and equal wire from a
-  common point were not built. By the floorplan (reasoning, not a run):
+  corrected views in top-route-7) have missed it. The best figure is
+  `u_pair3` at -0.157 ns at fast, in top-route-12, a build not from a clean
+  checkout. Flat hold passes with +0.095 ns. Matched branches with equal
+  buffer counts and equal wire from a common point were not built. By the floorplan (reasoning, not a run):
   buffers stand only in the channels and the top-logic region, and a
   partition is crossed only in its Metal5 corridor, so each hop across a
   partition is one pitch long, and a detour along the corridor adds hops two
