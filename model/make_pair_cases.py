@@ -282,16 +282,6 @@ def offers(run):
     return sorted(events.items())
 
 
-# the specification completes a frame whose short row 127 is ended by any marker, but
-# PairInput cuts it when the marker is a sof, so that row end is applied here first
-def ends_short_last_row(pair_input, cycle):
-    if not pair_input.enabled or pair_input.frame is None or pair_input.row != ROWS - 1:
-        return False
-    if pair_input.last_accepted is not None and cycle == pair_input.last_accepted + 1:
-        return False
-    return pair_input.row_in_progress()
-
-
 # the partition as the model sees it: register state, pixel input and bist
 
 def expected_words(run):
@@ -350,10 +340,6 @@ def expected_words(run):
                     words.append(bist_entry)
         else:
             frame = pair_input.frame
-            if values[0] and ends_short_last_row(pair_input, cycle):
-                pair_input.frame.bad[ROWS - 1] = True
-                pair_input.count_error()
-                pair_input.end_row(cycle)
             pair_input.offer(cycle, *values)
             if pair_input.frame is not None and pair_input.frame is not frame:
                 frame_configs[pair_input.frame.start] = PartitionConfig(**registers)

@@ -34,7 +34,6 @@ class Frame:
     start: int
     left: np.ndarray = field(default_factory=lambda: np.zeros((ROWS, COLUMNS), np.uint8))
     right: np.ndarray = field(default_factory=lambda: np.zeros((ROWS, COLUMNS), np.uint8))
-    bad: np.ndarray = field(default_factory=lambda: np.zeros(ROWS, bool))
     row_ends: list = field(default_factory=list)
     cut: bool = False
     end: int = 0
@@ -101,21 +100,19 @@ class PairInput:
         if sof:
             if self.frame is not None:
                 if self.row_in_progress():
-                    self.frame.bad[self.row] = True
                     self.count_error()
-                    if self.row == ROWS - 1:
-                        self.end_row(cycle)
-                if self.frame is not None:
-                    self.close_frame(cycle, True)
+                self.close_frame(cycle, True)
             self.started = True
             self.frame = Frame(cycle)
             self.row = 0
             self.column = 0
         elif sol:
+            # a short row cuts the frame, pairs up to the next sof are ignored
             if self.frame is not None and self.row_in_progress():
-                self.frame.bad[self.row] = True
                 self.count_error()
-                self.end_row(cycle)
+                self.close_frame(cycle, True)
+                self.started = False
+                return
             self.row += 1
             self.column = 0
         else:
@@ -237,10 +234,9 @@ class Point:
     column: int = 0
 
 
-def valid_centre_rows(bad):
+def valid_centre_rows():
     valid = np.zeros(ROWS, bool)
-    for cy in range(2, ROWS - 2):
-        valid[cy] = not bad[cy - 2:cy + 3].any()
+    valid[2:ROWS - 2] = True
     return valid
 
 
@@ -259,8 +255,8 @@ def pick(left, valid_rows, disparity, unique, threshold):
     return points
 
 
-def match_frame(left, right, bad, config):
-    valid_rows = valid_centre_rows(bad)
+def match_frame(left, right, config):
+    valid_rows = valid_centre_rows()
     cost = costs(census(left), census(right), config.disparities)
     total = aggregate_l2r(cost, config.p1, config.p2) + aggregate_t2b(cost, valid_rows, config.p1, config.p2)
     disparity, unique = select_winner(total, config.uniqueness)
@@ -309,7 +305,7 @@ class Result:
 
 def frame_results(pair, frame, config):
     # each word carries the input cycle of the row end that releases it
-    points = match_frame(frame.left, frame.right, frame.bad, config)
+    points = match_frame(frame.left, frame.right, config)
     results = []
     for ended, cycle in enumerate(frame.row_ends):
         if ended < 2:
@@ -322,5 +318,7 @@ def frame_results(pair, frame, config):
             rows = []
         results.extend(Result(cycle, point_word(pair, points[row])) for row in rows)
     count = len(results)
-    results.append(Result(frame.end, end_word(pair, frame.cut, count, frame.errors)))
+    # a cut frame that sent no word never started at the top
+    if count or not frame.cut:
+        results.append(Result(frame.end, end_word(pair, frame.cut, count, frame.errors)))
     return results

@@ -782,7 +782,7 @@ module yerres_sgm_tb;
     case (run)
       RUN_MISSING: if ((data & 32'hFF00FFFF) != 32'h0) fail($sformatf("PROTO_COUNT 0x%08h", data));
       RUN_PROTOCOL: begin
-        if (data[7:0] != 8'd1 || data[15:8] != 8'd1 || data[31:24] != 8'd2) fail($sformatf("PROTO_COUNT 0x%08h", data));
+        if (data[7:0] != 8'd1 || data[15:8] != 8'd1 || data[31:24] != 8'd1) fail($sformatf("PROTO_COUNT 0x%08h", data));
         if (data[23:16] != 8'd0 && data[23:16] != 8'd8) fail($sformatf("PROTO_COUNT 0x%08h", data));
       end
       default: if (data != 32'h0) fail($sformatf("PROTO_COUNT 0x%08h", data));

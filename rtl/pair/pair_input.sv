@@ -11,9 +11,7 @@ module pair_input import sgm_pkg::*; (
   output logic [7:0] token_column,
   output logic [6:0] token_row,
   output logic [15:0] token_pair,
-  output logic [4:0] token_bad_rows,
   output logic [1:0] event_kind,
-  output logic event_bad,
   output logic [7:0] event_value
 );
 
@@ -39,7 +37,6 @@ module pair_input import sgm_pkg::*; (
   logic [7:0] column;
   logic row_active;
   logic accepted_previous;
-  logic [4:0] bad_rows;
   logic [7:0] error_count;
 
   logic offered;
@@ -47,9 +44,7 @@ module pair_input import sgm_pkg::*; (
   logic accept;
   logic [7:0] accept_column;
   logic [6:0] accept_row;
-  logic new_row;
   logic row_end;
-  logic row_end_bad;
   logic frame_complete;
   logic frame_cut;
   logic frame_error;
@@ -58,7 +53,6 @@ module pair_input import sgm_pkg::*; (
   logic [6:0] row_next;
   logic [7:0] column_next;
   logic row_active_next;
-  logic [4:0] bad_rows_next;
   logic [7:0] error_total;
   logic [1:0] current_kind;
   logic [7:0] current_value;
@@ -68,9 +62,7 @@ module pair_input import sgm_pkg::*; (
   logic [7:0] hold_column;
   logic [6:0] hold_row;
   logic [15:0] hold_pair;
-  logic [4:0] hold_bad_rows;
   logic [1:0] hold_kind;
-  logic hold_bad;
   logic [7:0] hold_value;
 
   logic cut_pending;
@@ -80,9 +72,7 @@ module pair_input import sgm_pkg::*; (
   logic [7:0] slot_column;
   logic [6:0] slot_row;
   logic [15:0] slot_pair;
-  logic [4:0] slot_bad_rows;
   logic [1:0] slot_kind;
-  logic slot_bad;
   logic [7:0] slot_value;
   logic slot_takes_cut;
 
@@ -112,9 +102,7 @@ module pair_input import sgm_pkg::*; (
     accept = 1'b0;
     accept_column = column;
     accept_row = row;
-    new_row = 1'b0;
     row_end = 1'b0;
-    row_end_bad = 1'b0;
     frame_complete = 1'b0;
     frame_cut = 1'b0;
     frame_error = offered && accepted_previous;
@@ -131,41 +119,27 @@ module pair_input import sgm_pkg::*; (
       accept = 1'b1;
       accept_column = 8'd0;
       accept_row = 7'd0;
-      new_row = 1'b1;
       frame_state_next = FRAME_OPEN;
       row_next = 7'd0;
       column_next = 8'd1;
       row_active_next = 1'b1;
       if (frame_state == FRAME_OPEN) begin
-        if (row_active) begin
-          row_end = 1'b1;
-          row_end_bad = 1'b1;
-          frame_error = 1'b1;
-        end
-        if (row_active && (row == LAST_ROW)) begin
-          frame_complete = 1'b1;
-        end else begin
-          frame_cut = 1'b1;
-        end
+        frame_error = row_active;
+        frame_cut = 1'b1;
       end
     end else if (considered && (frame_state == FRAME_DONE)) begin
       later_error = 1'b1;
     end else if (considered && (frame_state == FRAME_OPEN) && offer_sol) begin
+      // a short row cuts the frame, pairs up to the next sof are ignored
       if (row_active) begin
-        row_end = 1'b1;
-        row_end_bad = 1'b1;
         frame_error = 1'b1;
-      end
-      if (row == LAST_ROW) begin
-        frame_complete = row_active;
-        later_error = 1'b1;
-        frame_state_next = FRAME_DONE;
+        frame_cut = 1'b1;
+        frame_state_next = FRAME_IDLE;
         row_active_next = 1'b0;
       end else begin
         accept = 1'b1;
         accept_column = 8'd0;
         accept_row = row + 7'd1;
-        new_row = 1'b1;
         row_next = row + 7'd1;
         column_next = 8'd1;
         row_active_next = 1'b1;
@@ -189,7 +163,6 @@ module pair_input import sgm_pkg::*; (
   end
 
   assign disable_cut = !enable && (frame_state == FRAME_OPEN);
-  assign bad_rows_next = row_end ? {bad_rows[3:0], row_end_bad} : bad_rows;
 
   always_comb begin
     current_kind = EVENT_NONE;
@@ -213,14 +186,12 @@ module pair_input import sgm_pkg::*; (
       column <= 8'd0;
       row_active <= 1'b0;
       accepted_previous <= 1'b0;
-      bad_rows <= 5'd0;
     end else begin
       frame_state <= frame_state_next;
       row <= row_next;
       column <= column_next;
       row_active <= row_active_next;
       accepted_previous <= accept;
-      bad_rows <= bad_rows_next;
     end
   end
 
@@ -271,8 +242,6 @@ module pair_input import sgm_pkg::*; (
       hold_column <= accept_column;
       hold_row <= accept_row;
       hold_pair <= offer_data;
-      hold_bad_rows <= new_row ? bad_rows_next : bad_rows;
-      hold_bad <= row_end_bad;
       hold_value <= current_value;
     end
   end
@@ -284,13 +253,11 @@ module pair_input import sgm_pkg::*; (
       slot_column = hold_column;
       slot_row = hold_row;
       slot_pair = hold_pair;
-      slot_bad_rows = hold_bad_rows;
     end else begin
       slot_valid = accept;
       slot_column = accept_column;
       slot_row = accept_row;
       slot_pair = offer_data;
-      slot_bad_rows = new_row ? bad_rows_next : bad_rows;
     end
   end
 
@@ -299,11 +266,9 @@ module pair_input import sgm_pkg::*; (
   always_comb begin
     if (hold_kind != EVENT_NONE) begin
       slot_kind = hold_kind;
-      slot_bad = hold_bad;
       slot_value = hold_value;
     end else begin
       slot_kind = current_kind;
-      slot_bad = row_end_bad;
       slot_value = current_value;
     end
   end
@@ -329,8 +294,6 @@ module pair_input import sgm_pkg::*; (
       token_column <= slot_column;
       token_row <= slot_row;
       token_pair <= slot_pair;
-      token_bad_rows <= slot_bad_rows;
-      event_bad <= slot_bad;
       event_value <= slot_takes_cut ? cut_value : slot_value;
     end
   end

@@ -52,7 +52,6 @@ module sgm_pair import sgm_pkg::*; (
 
   typedef struct packed {
     logic [1:0] kind;
-    logic bad;
     logic [7:0] value;
   } event_t;
 
@@ -77,7 +76,6 @@ module sgm_pair import sgm_pkg::*; (
   logic [7:0] token_column;
   logic [6:0] token_row;
   logic [15:0] token_pair;
-  logic [4:0] token_bad_rows;
   event_t token_event;
 
   logic line_valid;
@@ -196,9 +194,7 @@ module sgm_pair import sgm_pkg::*; (
     .token_column(token_column),
     .token_row(token_row),
     .token_pair(token_pair),
-    .token_bad_rows(token_bad_rows),
     .event_kind(token_event.kind),
-    .event_bad(token_event.bad),
     .event_value(token_event.value)
   );
 
@@ -255,9 +251,9 @@ module sgm_pair import sgm_pkg::*; (
 
   // centre flags of each token, the pair at (x, y) completes centre (x - 2, y - 2)
   assign side_entry.valid = token_valid;
-  assign side_entry.centre = (token_column >= 8'd4) && (token_row >= 7'd4) && (token_bad_rows[3:0] == 4'd0);
+  assign side_entry.centre = (token_column >= 8'd4) && (token_row >= 7'd4);
   assign side_entry.first = (token_column == 8'd4);
-  assign side_entry.restart = (token_row == 7'd4) || token_bad_rows[4];
+  assign side_entry.restart = (token_row == 7'd4);
   assign side_entry.row_start = (token_column == 8'd0);
   assign side_entry.signature = (token_column >= 8'd4);
   assign side_entry.column = token_column - 8'd2;
@@ -384,7 +380,6 @@ module sgm_pair import sgm_pkg::*; (
     .in_unique(winner_unique),
     .in_pixel(pixel_delay[CENTRE_LATENCY-1]),
     .event_kind(picker_event.kind),
-    .event_bad(picker_event.bad),
     .event_value(picker_event.value),
     .own_valid(own_valid),
     .own_data(own_data)

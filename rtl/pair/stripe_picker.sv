@@ -8,7 +8,6 @@ module stripe_picker import sgm_pkg::*; (
   input  logic in_unique,
   input  logic [7:0] in_pixel,
   input  logic [1:0] event_kind,
-  input  logic event_bad,
   input  logic [7:0] event_value,
   output logic own_valid,
   output logic [RESULT_BITS-1:0] own_data
@@ -88,7 +87,7 @@ module stripe_picker import sgm_pkg::*; (
   end
 
   // the row ending is the bottom row of every window of the finished centre row
-  assign point = best_found && (best_pixel > threshold) && best_unique && !event_bad;
+  assign point = best_found && (best_pixel > threshold) && best_unique;
 
   always_comb begin
     push = 1'b0;
@@ -112,7 +111,8 @@ module stripe_picker import sgm_pkg::*; (
         push_point = point;
       end
       EVENT_CUT: begin
-        push = 1'b1;
+        // a frame that sent no word never started at the top
+        push = (frame_words != 7'd0);
         push_kind = ENTRY_CUT;
         push_row = frame_words;
       end
