@@ -167,7 +167,8 @@ Clocks
      - 40.0 ns (25 MHz) each, in mode ``shift`` only
      - every scan flop
 
-Both clocks enter on the east edge. The block's own tree balances the
+Both clocks enter on the east edge. ``pclk`` may stop between accesses.
+The block's own tree balances the
 partitions' registers to the top's, so the chip sees one insertion delay
 per clock, the mean arrival at the top's registers in the table below. The
 constraints give 0.26 ns of setup and 0.05 ns of hold uncertainty on each
@@ -288,7 +289,8 @@ either order.
        ``pslverr``
    * - ``presetn``
      - 2 ``pclk``
-     - the APB slave accepts accesses
+     - the APB slave accepts accesses, and an access started earlier waits
+       with ``pready`` low and is then served
 
 The top-level bench holds both resets low for 200 ns with both clocks
 running, then releases ``presetn`` and, 24 ``clk`` cycles later, ``rst_n``.
@@ -390,18 +392,24 @@ top's 512-word macros need 5,120 cycles and the partitions' 256-word macros
    * - ``bist_done``
      - pin, high once all twenty results are in, until the next start
    * - ``bist_pass``
-     - pin, high with ``bist_done`` when no macro failed
+     - pin, high with ``bist_done`` when no macro failed, low whenever
+       ``bist_done`` is low
    * - ``STATUS`` (0x008)
      - [3] BIST busy, [4] BIST done, [5] BIST pass
    * - ``BIST_FAIL`` (0x00C)
      - [19:0] a fail bit per macro: 0 range table, 1 template, 2 and 3 banks,
        4 + 4p + m macro m of pair p (m 0 line buffer, 1 to 3 T2B 0 to 2)
 
-``bist_done`` rose 5,143 ``clk`` cycles after the setup phase of the
-``CTRL`` write, and 5,138 cycles after a rising edge of ``bist_start``
-(44.6 us at 115.2 MHz), in every case of the BIST fault injection
-(``tests/checks/bist_faults.sh``, also ``make bist-netlist``) on the final
-netlists of release 1.2, and on the RTL. BIST is timed in mode
+``bist_done`` rises 5,134 ``clk`` cycles after the edge at which the core
+takes the ``CTRL`` write, and 5,136 cycles after the first edge that samples
+``bist_start`` high (44.6 us at 115.2 MHz). That edge is the first or the
+second after the pin rises, and a pin start that meets a ``TABLE_DATA``
+access waits up to 6 more cycles for it to end. The BIST fault injection
+(``tests/checks/bist_faults.sh``, also ``make bist-netlist``) found the same
+in every case on the final netlists of release 1.2 and on the RTL. It counts
+from the write's setup phase and from the pin's rise up to the first edge
+that samples ``bist_done`` high, and so reports 5,143 and 5,138. BIST is
+timed in mode
 ``bist``, with ``test_mode`` and ``scan_en`` low.
 
 Power

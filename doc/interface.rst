@@ -230,6 +230,14 @@ Command-chain words (24 bits)
 Every partition applies every command and forwards it westward two cycles
 after it arrives. A BIST command also clears the partition's enable.
 
+A register write takes effect in the core before ``pready`` rises, and
+``u_pairN`` applies its command words at most 12 - 2N ``clk`` cycles later.
+The rows that a partition has in flight when it applies a new P1, P2, U or T
+are computed with a mix of the old and new values, so ``PENALTY`` and
+``PICK`` are written between frames. A new enable value acts at the pixel
+port once the partition has applied it, as the specification's Pixel input
+section states.
+
 .. list-table::
    :header-rows: 1
 
@@ -263,7 +271,8 @@ APB registers
 
 Every register is 32 bits at a word address. Bits not listed read 0 and
 ignore writes. An access to an unlisted address completes with ``pslverr``
-and has no effect. Every core register reads back what was written. All
+and has no effect. A write to a RO register completes without ``pslverr``
+and changes nothing. Every core register reads back what was written. All
 registers live in the ``clk`` domain.
 
 .. list-table::
@@ -386,13 +395,18 @@ Access rules
 
 * ``CTRL`` pair enable bits can be set only while both tables are loaded.
   A write that would set one otherwise completes with ``pslverr`` and changes
-  nothing.
+  nothing. A ``CTRL`` write with ``BIST_START`` set starts BIST and sets no
+  enable bit, and it is not refused for want of loaded tables.
 * ``TABLE_DATA`` is accessed only while the engine is idle: every pair
-  disabled for at least 1,024 cycles, no result word pending in the top, no
-  set open, both banks free, and BIST not running. Otherwise the access
+  disabled for at least 1,024 cycles, counted from the core's update of
+  ``CTRL`` that cleared the last enable bit, no result word pending in the
+  top, no set open, both banks free, and BIST not running. Otherwise the access
   completes with ``pslverr`` and changes nothing.
 * A table's loaded bit is set when its word 511 is written, and cleared by
   BIST and by a core reset.
+* ``CAL_A`` to ``CAL_C``, ``RAIL_RS`` to ``RAIL_SHIFT`` and ``MIN_POINTS`` are
+  written while the engine is idle. A set that fills or drains across such a
+  write is computed partly with the old value and partly with the new.
 
 Stream packet
 -------------
@@ -425,10 +439,10 @@ One packet per closed set, ``m_axis_tlast`` on its last word.
 A row is absent when its pair has no frame in the set, the row lies past the
 frame's row count, or its point word has ``valid`` = 0.
 
-When BIST starts during a packet, the next word sent is the abort word
-0xDEAD0000 + the number of words already sent in the packet (16 bits), with
-``m_axis_tlast``, and the rest of the packet is not sent. A word already
-offered on the stream is completed first and counted. When the packet's last
+A packet has begun once its header is offered. When BIST starts during a
+packet, the next word sent is the abort word 0xDEAD0000 + the number of
+words already sent in the packet (16 bits), with ``m_axis_tlast``, and the
+rest of the packet is not sent. A word already offered on the stream is completed first and counted. When the packet's last
 word is already offered, the packet completes and no abort word is sent.
 ``bist_done`` stays high until the next start.
 

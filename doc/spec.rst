@@ -103,7 +103,7 @@ Matching partition
 ------------------
 
 ``DISPARITIES`` (written D below) is set in ``sgm_pkg`` and never overridden.
-It is 32, and any value from 24 to 32 is allowed. Columns are x = 0 to 255 and
+It is 24, and any value from 24 to 32 is allowed. Columns are x = 0 to 255 and
 rows y = 0 to 127 in input order. L(x, y) and R(x, y) are the left and right
 pixels.
 
@@ -132,7 +132,8 @@ the frame.
 
 The protocol error count of a frame saturates at 255 and is sent in the frame's
 end-of-profile word. Errors between the end of a frame and the next
-``pix_sof`` (a 129th row, say) count towards the next frame. A marker that
+``pix_sof`` (a 129th row, say) count towards the next frame. A disable discards
+them. A marker that
 ends a short row 127 completes the frame, with the short row counted. A
 ``pix_sof`` in mid-row cuts the frame, and the short row sends no word. A
 disable in mid-row cuts the frame without counting the row.
@@ -275,6 +276,9 @@ access and falls one idle cycle after the last, with ``A_MEN`` and
 Top level
 ---------
 
+Values in this section are integers. ``>>`` is an arithmetic shift to minus
+infinity, and sat16 limits a value to -32767 to 32767.
+
 Register file and access handshake
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -288,8 +292,7 @@ registers of the register file are sent over the command chain as well.
 Triangulation
 ~~~~~~~~~~~~~
 
-For a point word of pair p with disparity q and row r (all integers, ``>>``
-is an arithmetic shift to minus infinity, sat16 limits to -32767 to 32767):
+For a point word of pair p with disparity q and row r:
 
 .. code-block:: text
 
@@ -313,7 +316,11 @@ banks (512x32 each, word address = pair x 128 + row).
 * It joins the newest filling set if that set has no frame of the pair and
   was opened less than W cycles ago (register ``SET_WINDOW``, default 60,000).
   Otherwise it opens a new set in a free bank. With no free bank the frame is
-  dropped, and counted for the pair in ``DROP_COUNT``.
+  dropped, and counted for the pair in ``DROP_COUNT``. A write of
+  ``SET_WINDOW`` applies at once, to sets already filling. A frame of pair p
+  starts 34 - 2p or 35 - 2p cycles, by the slot phase, after the last pair of
+  its input row 0 is offered at the pixel port, and up to 96 cycles later when
+  it waits behind other pairs' result words in the top.
 * A frame ends with the pair's end-of-profile word. Its row count says how
   many rows were written. Rows past the count, and every row of a pair with no
   frame in the set, are absent when the bank is drained.
@@ -370,11 +377,12 @@ Memory BIST
 
 BIST is started by ``CTRL.BIST_START`` or a rising edge of ``bist_start``.
 It clears every pair's enable, ends a packet in progress with the abort word
-(the next word sent, with ``m_axis_tlast``), discards every open set, sends
-the BIST command over the chain, and runs March C- on the four top macros. It
-clears the table-loaded status bits, because March C- overwrites the tables.
-``bist_done`` rises when all twenty results are in, with ``bist_pass`` high
-when none failed. Pairs can be enabled again only after both tables have been
+(the next word sent, with ``m_axis_tlast``), discards every set whose packet
+has not begun, sends the BIST command over the chain, and runs March C- on the
+four top macros. It clears the table-loaded status bits, because March C-
+overwrites the tables. ``bist_done`` rises when all twenty results are in,
+with ``bist_pass`` high when none failed. A start while BIST runs is ignored.
+Pairs can be enabled again only after both tables have been
 rewritten to their last word.
 
 Physical plan
