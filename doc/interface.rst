@@ -165,7 +165,7 @@ A pair is offered in each cycle with ``pix_valid`` high. ``pix_sof`` and
 one pair per two cycles, so a source sends at most every other cycle, sends
 256 pairs per line and 128 lines per frame, and leaves at least two empty
 slots between lines and 256 between frames. Every departure from that is
-handled as the specification states (drop, count, bad row or cut frame) and
+handled as the specification states (drop, count or cut frame) and
 never disturbs the next frame that keeps to it.
 
 Result-chain words (40 bits)
@@ -472,7 +472,7 @@ Where requests meet
    * - chain end
      - result words in a burst
      - a 16-word FIFO holds the largest burst (four pairs of four words after
-       row 127)
+       row 127), since point words come only at complete rows
    * - BIST and traffic
      - BIST start during frames, a drain or an APB access
      - pairs disabled, packet aborted, open sets discarded, tables marked not

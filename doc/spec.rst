@@ -122,9 +122,10 @@ start of a line. The input keeps a column and a row counter.
 * A pair without a marker takes the next column.
 * Pairs at columns past 255 and rows past 127 are dropped and counted.
 * A row is complete when column 255 has been accepted. A row that is ended by
-  a marker before that is short: it is marked bad and counted as a protocol
-  error. Pairs before the first ``pix_sof`` after enable are ignored and not
-  counted.
+  a marker before that is short. It is counted as a protocol error and cuts
+  the frame. After a ``pix_sol`` that ends a short row, pairs are ignored and
+  not counted up to the next ``pix_sof``, as are pairs before the first
+  ``pix_sof`` after enable.
 
 While the pair is disabled, the input accepts nothing and counts nothing. It
 starts at the next ``pix_sof`` after the enable. Disabling in mid-frame cuts
@@ -132,11 +133,9 @@ the frame.
 
 The protocol error count of a frame saturates at 255 and is sent in the frame's
 end-of-profile word. Errors between the end of a frame and the next
-``pix_sof`` (a 129th row, say) count towards the next frame. A disable discards
-them. A marker that
-ends a short row 127 completes the frame, with the short row counted. A
-``pix_sof`` in mid-row cuts the frame, and the short row sends no word. A
-disable in mid-row cuts the frame without counting the row.
+``pix_sof`` (a 129th row, say) count towards the next frame. A disable
+discards them. A short row sends no word, row 127 included. A disable in
+mid-row cuts the frame without counting the row.
 
 Line buffer (``line_buffer``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -204,9 +203,8 @@ Down each column, with the same recursion on the previous valid centre row:
                                        Tmin(x, y-1) + P2) - Tmin(x, y-1))
 
 Tmin is the minimum over d of the stored lanes, recomputed after the read. The
-first valid row is cy = 2, and after a bad row the recursion restarts on the
-next valid centre row. The previous row's lanes (6·D bits) are held in three
-256x64 macros at the column's address: lane bits [63:0] in macro 0, [127:64]
+first valid row is cy = 2. The previous row's lanes (6·D bits) are held in
+three 256x64 macros at the column's address: lane bits [63:0] in macro 0, [127:64]
 in macro 1 and [191:128] in macro 2 (bits beyond 6·D are written as 0). The
 value is read 256 slots after it was written, so this path is pipelined
 freely. Reads use phase-0 cycles and writes phase-1 cycles.
@@ -234,18 +232,19 @@ valid centres of the row with the greatest left pixel L(cx, cy). The row has a
 point when that pixel exceeds the stripe threshold T (0 to 255) and the match
 at the peak is unique. The point carries q and cx.
 
-The picker sends exactly one point word per row, in row order, with
-``valid`` = 0 where the row has no point.
+The picker sends exactly one point word per row of the frame, in row order,
+with ``valid`` = 0 where the row has no point.
 
-* The word for row cy is sent when input row cy + 2 ends (complete or short).
-* The words for rows 0 and 1 are sent when input rows 0 and 1 end, and always
-  have ``valid`` = 0.
-* When row 127 ends, the words for rows 125, 126 and 127 are sent, followed by
-  the end-of-profile word with a row count of 128.
-* When a frame is cut (a new ``pix_sof`` before row 127 ends, or a disable),
-  no further point word is sent for it. Once the pipeline is empty, the
-  end-of-profile word is sent with the number of point words sent and the cut
-  flag.
+* The word for row cy is sent when input row cy + 2 is complete.
+* The words for rows 0 and 1 are sent when input rows 0 and 1 are complete,
+  and always have ``valid`` = 0.
+* When row 127 is complete, the words for rows 125, 126 and 127 are sent,
+  followed by the end-of-profile word with a row count of 128.
+* When a frame is cut (a short row, a new ``pix_sof`` before row 127 is
+  complete, or a disable), no further point word is sent for it. Once the
+  pipeline is empty, the end-of-profile word is sent with the number of point
+  words sent and the cut flag. A cut frame that sent no point word sends no
+  end-of-profile word, because it never started at the top.
 
 Chain interface (``pair_chain``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -253,8 +252,9 @@ Chain interface (``pair_chain``)
 Result words travel eastward from ``u_pair0`` to the top, command words
 westward from the top. Each partition registers both chains at both of its
 edges. A word from the west always passes first; the partition's own words
-wait in an 8-word FIFO. A partition makes at most 5 words in a burst (three
-point words, the end-of-profile word, and a BIST result), so the FIFO cannot
+wait in an 8-word FIFO. Point words are sent only when a row is complete, at
+least 512 cycles apart, so a partition makes at most 5 words in a burst (three
+point words, the end-of-profile word, and a BIST result) and the FIFO cannot
 overflow. Every command word is applied by each partition and forwarded.
 
 Memory BIST (``mbist_march``)
@@ -378,7 +378,9 @@ Memory BIST
 BIST is started by ``CTRL.BIST_START`` or a rising edge of ``bist_start``.
 It clears every pair's enable, ends a packet in progress with the abort word
 (the next word sent, with ``m_axis_tlast``), discards every set whose packet
-has not begun, sends the BIST command over the chain, and runs March C- on the
+has not begun and every point and end-of-profile word that waits in the top
+or reaches it while BIST runs (their protocol errors still count in
+``PROTO_COUNT``), sends the BIST command over the chain, and runs March C- on the
 four top macros. It clears the table-loaded status bits, because March C-
 overwrites the tables. ``bist_done`` rises when all twenty results are in,
 with ``bist_pass`` high when none failed. A start while BIST runs is ignored.
