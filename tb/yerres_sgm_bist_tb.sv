@@ -8,6 +8,9 @@ module yerres_sgm_bist_tb;
   localparam int BIST_CYCLES = 12000;
   localparam int STARTUP_CYCLES = 16;
   localparam int FORWARD_CYCLES = 2;
+  localparam int PIN_CYCLES = 8;
+  localparam int PIN_TO_DONE = 5138;
+  localparam int HELD_CYCLES = 300;
 
   localparam logic [11:0] ADDR_CTRL = 12'h004;
   localparam logic [11:0] ADDR_STATUS = 12'h008;
@@ -183,12 +186,12 @@ module yerres_sgm_bist_tb;
   // resets
   realtime core_release;
 
-  task automatic reset_all();
+  task automatic reset_all(input bit pin_level = 1'b0);
     checking = 1'b0;
     #1;
     rst_n = 1'b0;
     presetn = 1'b0;
-    bist_start = 1'b0;
+    bist_start = pin_level;
     #200;
     checking = 1'b1;
     #3 presetn = 1'b1;
@@ -199,7 +202,10 @@ module yerres_sgm_bist_tb;
     core_release = $realtime;
   endtask
 
-  // one march, started by CTRL.BIST_START or the pin, with its expected fail bits
+  // One march, started by CTRL.BIST_START or the pin, with its expected fail
+  // bits. The pin rises and the outputs are sampled at falling clk edges, so
+  // edges counts the rising edges between. bist_done changes on a rising edge
+  // and is sampled high by clk on the next one.
   task automatic run_bist(input string name, input logic [19:0] expected, input bit from_pin);
     logic [31:0] data;
     logic error;
@@ -207,20 +213,26 @@ module yerres_sgm_bist_tb;
 
     started = edges;
     if (from_pin) begin
-      #2 bist_start = 1'b1;
-      repeat (10) @(posedge clk);
-      #2 bist_start = 1'b0;
+      @(negedge clk);
+      bist_start = 1'b1;
+      started = edges;
+      repeat (PIN_CYCLES) @(negedge clk);
+      bist_start = 1'b0;
     end else begin
       apb_access(1'b1, ADDR_CTRL, 32'h0000_0100, data, error);
       if (error !== 1'b0) fail("CTRL.BIST_START refused");
     end
     while (bist_done !== 1'b0) begin
-      @(posedge clk);
+      @(negedge clk);
       if (edges > started + 200) fail($sformatf("%s: BIST not started", name));
     end
     while (bist_done !== 1'b1) begin
-      @(posedge clk);
+      if (bist_pass !== 1'b0) fail($sformatf("%s: bist_pass high before bist_done", name));
+      @(negedge clk);
       if (edges > started + BIST_CYCLES) fail($sformatf("%s: no bist_done within %0d cycles", name, BIST_CYCLES));
+    end
+    if (from_pin && edges + 1 - started != PIN_TO_DONE) begin
+      fail($sformatf("%s: bist_done sampled high on clk edge %0d after the pin rose, expected %0d", name, edges + 1 - started, PIN_TO_DONE));
     end
     if (bist_pass !== (expected == 20'd0)) fail($sformatf("%s: bist_pass %b", name, bist_pass));
     repeat (4) @(posedge pclk);
@@ -304,6 +316,10 @@ module yerres_sgm_bist_tb;
   endtask
 
   task automatic run_start();
+    logic [31:0] data;
+
+    // The pin rises between the second and the third clk edge after the
+    // release of rst_n, the first cycle after the core has left reset.
     for (int attempt = 0; attempt < 2; attempt++) begin
       reset_all();
       clear_enable_rise();
@@ -312,11 +328,25 @@ module yerres_sgm_bist_tb;
         set_stuck(macro_site[19], 200, 63, 1'b0);
         set_stuck(macro_site[1], 3, 0, 1'b1);
       end
-      // pin rises in the first cycle after the core's release
-      @(posedge clk);
       run_bist($sformatf("pin at the core's release, attempt %0d", attempt), attempt == 1 ? 20'h80002 : 20'd0, 1'b1);
       check_partition_start($sformatf("attempt %0d", attempt));
     end
+
+    // pin held high through a reset, then lowered and raised again
+    reset_all(1'b1);
+    clear_enable_rise();
+    clear_faults();
+    repeat (HELD_CYCLES) @(negedge clk);
+    for (int macro = 0; macro < MACROS; macro++) begin
+      if (enable_rise[macro_site[macro]] >= 0.0) fail({"pin held high through a reset: ", macro_name[macro], " on its BIST port"});
+    end
+    if (bist_done !== 1'b0 || bist_pass !== 1'b0) fail("pin held high through a reset: bist_done or bist_pass high");
+    apb_read(ADDR_STATUS, data);
+    if (data[5:3] !== 3'b000) fail($sformatf("pin held high through a reset: STATUS 0x%08h", data));
+    @(negedge clk);
+    bist_start = 1'b0;
+    repeat (PIN_CYCLES) @(negedge clk);
+    run_bist("pin raised again after a reset held high", 20'd0, 1'b1);
   endtask
 
   initial begin

@@ -31,21 +31,19 @@ module bist_control (
   logic [3:0] pair_received;
 
   // start pin
-  // both stages come out of reset at 1, so only a rising edge seen after
-  // reset starts a run, never a pin that is already high.
-  sync_2ff #(.RESET_VALUE(1'b1)) u_start_sync (
+  // the stages and pin_previous have no reset, so they follow the pin while
+  // the core is held in reset and an edge after the release is judged
+  // against the pin's level at the end of the reset. a pin held high through
+  // a reset with clk running starts nothing.
+  sync_2ff u_start_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (start_pin),
     .q     (pin_sync)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pin_previous <= 1'b1;
-    end else begin
-      pin_previous <= pin_sync;
-    end
+  always_ff @(posedge clk) begin
+    pin_previous <= pin_sync;
   end
 
   assign pin_rise = pin_sync && !pin_previous;
