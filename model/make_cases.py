@@ -42,6 +42,11 @@ def range_table():
     return [65535] + [min(65535, RANGE_CONSTANT // q) for q in range(1, 512)]
 
 
+# a straight ramp, so that a point's word reads back its disparity
+def ramp_table():
+    return [4096 + 53 * q for q in range(512)]
+
+
 def template_table():
     words = []
     for rail in range(2):
@@ -68,9 +73,9 @@ def u16(value):
     return value & 0xFFFF
 
 
-def table_writes():
+def table_writes(ranges=None):
     writes = [(0x100, 0x000)]
-    writes += [(0x104, word) for word in range_table()]
+    writes += [(0x104, word) for word in ranges or range_table()]
     writes += [(0x100, 0x1000)]
     writes += [(0x104, word) for word in template_table()]
     return writes
@@ -95,8 +100,21 @@ def setup_writes():
     return writes + table_writes() + enable_writes()
 
 
-def enable_writes():
-    return [(0x004, 0xF)]
+def enable_writes(pairs=0xF):
+    return [(0x004, pairs)]
+
+
+# every register but the tables and the enable at its reset value
+def reset_value_writes(pairs):
+    return table_writes(ramp_table()) + enable_writes(pairs)
+
+
+def reset_value_config():
+    return TopConfig([Calibration() for _ in range(PAIRS)], [Rail(), Rail()], ramp_table(), template_table())
+
+
+def reset_value_settings():
+    return PartitionConfig(disparities=package_disparities())
 
 
 def write_apb(path, writes):
@@ -143,6 +161,7 @@ class FrameStimulus:
     line_period: int = LINE_CYCLES
     lines: int = ROWS
     line_columns: dict = field(default_factory=dict)
+    line_offsets: dict = field(default_factory=dict)
     start_of_frame: bool = True
     gap_rows: tuple = ()
     edge_rows: tuple = ()
@@ -158,6 +177,9 @@ class Run:
     extra: dict = field(default_factory=dict)
     controls: list = field(default_factory=list)
     stalled: tuple = ()
+    config: TopConfig = None
+    settings: PartitionConfig = None
+    writes: list = None
 
 
 def pair_events(pair, stimuli, extra):
@@ -166,7 +188,7 @@ def pair_events(pair, stimuli, extra):
         left, right = images(pair, stimulus.index, stimulus.gap_rows, stimulus.edge_rows, stimulus.deeper)
         for line in range(stimulus.lines):
             columns = stimulus.line_columns.get(line, COLUMNS)
-            first = stimulus.start + stimulus.line_period * line
+            first = stimulus.start + stimulus.line_offsets.get(line, stimulus.line_period * line)
             cycles.append(first + 2 * np.arange(columns))
             start = np.zeros(columns, np.int8)
             start[0] = 1 if (line == 0 and stimulus.start_of_frame) else 0
@@ -182,6 +204,8 @@ def pair_events(pair, stimuli, extra):
         lines.append(np.array([sol], np.int8))
         lefts.append(np.array([0xFF], np.uint8))
         rights.append(np.array([0xFF], np.uint8))
+    if not cycles:
+        return []
     cycles = np.concatenate(cycles)
     order = np.argsort(cycles, kind="stable")
     columns = [np.concatenate(values)[order].tolist() for values in (starts, lines, lefts, rights)]
@@ -223,13 +247,20 @@ def entries(run, partition, start_latency, end_latency, jitter):
     frames = []
     for pair in range(PAIRS):
         for index, frame, results in partition[pair]:
+            if not results:
+                continue
             words = [result.word for result in results]
             end = decode_word(words[-1])
+            start = results[0].cycle + start_latency + jitter * pair if end["count"] > 0 else None
+            # the end-of-profile word follows the frame's point words on the chain
+            finish = frame.end + end_latency + jitter * pair
+            if start is not None:
+                finish = max(finish, start + 1)
             frames.append(FrameEntry(
                 pair=pair,
                 index=index,
-                start=results[0].cycle + start_latency + jitter * pair if end["count"] > 0 else None,
-                end=frame.end + end_latency + jitter * pair,
+                start=start,
+                end=finish,
                 points=words[:-1],
                 count=end["count"],
             ))
@@ -270,9 +301,14 @@ def model_run(run, config, partition_settings):
     return tracker, partition
 
 
+# packets in stream order
+def drain_order(frame_set):
+    return float("inf") if frame_set.drained is None else frame_set.drained
+
+
 def expected_words(tracker, config):
     words = []
-    for frame_set in tracker.sets:
+    for frame_set in sorted(tracker.sets, key=drain_order):
         if frame_set.discarded:
             continue
         body = packet(frame_set, config)
@@ -307,9 +343,22 @@ def write_expected(path, words):
 #   resets    0 (frames 0, cut by the core reset)  0 (frames 2 after reset)
 #   restart   0 (frames 0, partitions at their reset penalties)  1 (frames 1, P1 7, P2 40,
 #             disparities 8 to 23)
+#   short     0 (frames 0, short row 127, 125 rows)  1 (frames 1)  2 (frames 2, 8 rows)  3 (frames 3)
+#             4 (frames 4, 1 row)  5 (frames 5)  6 (frames 7, 1 row)  7 (frames 9, 2 rows)  8 (frames 11)
+#   join      0 (0:1 1:0, 14 rows each)  1 (0:0 1:1, pair 0 14 rows)
 #
 # make_cases.py prints the same table from the model and stops if any latency
 # assumption changes it.
+
+# rows first_row to 127 of one pair each, the first a step after the last pair of the
+# row before, and the pix_sol of a row 128 after row 127
+def one_pair_rows(stimulus, first_row, step):
+    first = stimulus.line_period * (first_row - 1) + 2 * (COLUMNS - 1) + step
+    for row in range(first_row, ROWS):
+        stimulus.line_columns[row] = 1
+        stimulus.line_offsets[row] = first + step * (row - first_row)
+    return [(stimulus.start + first + step * (ROWS - first_row), 0, 1)]
+
 
 def aligned(frames, offsets=(0, 0, 0, 0)):
     return {pair: [FrameStimulus(index, offsets[pair] + index * FRAME_CYCLES) for index in range(frames)]
@@ -362,7 +411,77 @@ def runs():
     changed = PartitionConfig(7, 40, UNIQUENESS, THRESHOLD, package_disparities())
     restart = {pair: [FrameStimulus(0, 0), FrameStimulus(1, F + 2000, deeper=4, settings=changed)] for pair in range(PAIRS)}
     table.append(Run("restart", restart, 1.0))
+    table.append(short_row_run())
+    table.append(join_run())
     return table
+
+
+# Short rows on several pairs at once, each case followed by a compliant frame:
+# a short row 127 on every pair, one-pair rows from row 10 on pairs 1 and 2
+# (pairs 0 and 3 are cut between rows by the next frame's start), one-pair rows
+# from row 1 with a pix_sol every other cycle, and frames cut in quick succession.
+def short_row_run():
+    F = FRAME_CYCLES
+    T = 4 * F + 14000
+    frames = {pair: [] for pair in range(PAIRS)}
+    extra = {pair: [] for pair in range(PAIRS)}
+    for pair in range(PAIRS):
+        last_row = FrameStimulus(0, 0)
+        extra[pair] += one_pair_rows(last_row, ROWS - 1, 6)
+        frames[pair] += [last_row, FrameStimulus(1, F)]
+
+        if pair in (1, 2):
+            rows_from_10 = FrameStimulus(2, 2 * F)
+            extra[pair] += one_pair_rows(rows_from_10, 10, 6)
+        else:
+            rows_from_10 = FrameStimulus(2, 2 * F, lines=10)
+        frames[pair] += [rows_from_10, FrameStimulus(3, 2 * F + 6400)]
+
+        rows_from_1 = FrameStimulus(4, 3 * F + 7000)
+        extra[pair] += one_pair_rows(rows_from_1, 1, 2)
+        frames[pair] += [rows_from_1, FrameStimulus(5, 3 * F + 10000)]
+
+        frames[pair] += [
+            FrameStimulus(6, T, lines=1, line_columns={0: 4}),
+            FrameStimulus(7, T + 10, lines=2, line_columns={1: 20}),
+            FrameStimulus(8, T + 570, lines=1, line_columns={0: 100}),
+            FrameStimulus(9, T + 780, lines=3, line_columns={2: 50}),
+            FrameStimulus(10, T + 1920, lines=1, line_columns={0: 1}),
+            FrameStimulus(11, T + 5000),
+        ]
+    return Run("short", frames, 1.0, extra, config=reset_value_config(), settings=reset_value_settings(),
+               writes=reset_value_writes(0xF))
+
+
+# Pairs 0 and 1 alone. Set A opens with pair 0's frame F1 and set B with its
+# next frame F2. Pair 1's frame G1 joins B. F2 has slower lines so that it ends
+# last and B closes then. Pair 1's compliant frame G2 starts while B drains and
+# A still fills without pair 1, so it joins A.
+def join_run():
+    frames = {pair: [] for pair in range(PAIRS)}
+    extra = {pair: [] for pair in range(PAIRS)}
+    first = FrameStimulus(0, 0)
+    second = FrameStimulus(1, 14000, line_period=1400)
+    extra[0] = one_pair_rows(first, 16, 6) + one_pair_rows(second, 16, 6)
+    frames[0] = [first, second]
+    first = FrameStimulus(0, 26000)
+    extra[1] = one_pair_rows(first, 16, 6)
+    frames[1] = [first, FrameStimulus(1, 36000)]
+    controls = [(-1, "disable", pair) for pair in (2, 3)]
+    return Run("join", frames, 1.0, extra, controls, config=reset_value_config(), settings=reset_value_settings(),
+               writes=reset_value_writes(0x3))
+
+
+# errors reach PROTO_COUNT only in end-of-profile words
+def protocol_count(partition):
+    value = 0
+    for pair in range(PAIRS):
+        total = 0
+        for _, _, results in partition[pair]:
+            if results:
+                total += decode_word(results[-1].word)["errors"]
+        value |= min(255, total) << (8 * pair)
+    return value
 
 
 def profiles_per_second(tracker, clock_hz=CLOCK_HZ):
@@ -408,11 +527,15 @@ def main():
     results = {}
     report = []
     for run in runs():
-        tracker, _ = model_run(run, config, settings)
+        run_config = run.config or config
+        tracker, partition = model_run(run, run_config, run.settings or settings)
         results[run.name] = tracker
-        report += describe(run.name, tracker, config)
+        report += describe(run.name, tracker, run_config)
+        if run.writes:
+            write_apb(arguments.output / f"{run.name}.apb", run.writes)
+            report.append(f"{run.name:10} PROTO_COUNT {protocol_count(partition):08X}")
         if not run.name.startswith("resets"):
-            write_expected(arguments.output / f"{run.name}.exp", expected_words(tracker, config))
+            write_expected(arguments.output / f"{run.name}.exp", expected_words(tracker, run_config))
     resets = expected_words(results["resets_before"], config) + expected_words(results["resets_after"], config)
     write_expected(arguments.output / "resets.exp", resets)
 

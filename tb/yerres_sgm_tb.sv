@@ -19,6 +19,8 @@ module yerres_sgm_tb;
   localparam int RUN_BUSY = 9;
   localparam int RUN_REGS = 10;
   localparam int RUN_RESTART = 11;
+  localparam int RUN_SHORT = 20;
+  localparam int RUN_JOIN = 21;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CTRL = 12'h004;
@@ -183,7 +185,9 @@ module yerres_sgm_tb;
       expected_words[i] = '1;
     end
 
-    $readmemh("tests/cases/setup.apb", setup_words);
+    // these runs keep every register but the tables and the enable at its reset value
+    if (run == RUN_SHORT || run == RUN_JOIN) $readmemh({"tests/cases/", test_name, ".apb"}, setup_words);
+    else $readmemh("tests/cases/setup.apb", setup_words);
     $readmemh("tests/cases/tables.apb", tables_words);
     $readmemh("tests/cases/enable.apb", enable_words);
 
@@ -458,6 +462,8 @@ module yerres_sgm_tb;
       RUN_RESTART: return 2;
       RUN_WORKLOAD: return 4;
       RUN_BIST: return 4;
+      RUN_SHORT: return 12;
+      RUN_JOIN: return 2;
       RUN_REGS: return 0;
       default: return 3;
     endcase
@@ -469,19 +475,68 @@ module yerres_sgm_tb;
     return 0;
   endfunction
 
+  // short rows: each case is followed by a compliant frame, and frames 6 to
+  // 10 are cut in quick succession
+  function automatic int short_start(input int frame);
+    case (frame)
+      0: return 0;
+      1: return FRAME;
+      2: return 2 * FRAME;
+      3: return 2 * FRAME + 6400;
+      4: return 3 * FRAME + 7000;
+      5: return 3 * FRAME + 10000;
+      6: return 4 * FRAME + 14000;
+      7: return 4 * FRAME + 14010;
+      8: return 4 * FRAME + 14570;
+      9: return 4 * FRAME + 14780;
+      10: return 4 * FRAME + 15920;
+      default: return 4 * FRAME + 19000;
+    endcase
+  endfunction
+
   // negative when the frame is not sent
   function automatic int frame_start(input int pair, input int frame);
     if (run == RUN_MISSING && pair == 0 && frame == 1) return -1;
     if (run == RUN_RESETS && frame == 2) return 110000;
     if (run == RUN_RESTART && frame == 1) return FRAME + 2000;
+    if (run == RUN_SHORT) return short_start(frame);
+    if (run == RUN_JOIN) return pair == 0 ? 14000 * frame : pair == 1 ? 26000 + 10000 * frame : -1;
     return offset(pair) + frame * FRAME;
   endfunction
 
   function automatic int line_period(input int pair, input int frame);
+    if (run == RUN_JOIN && pair == 0 && frame == 1) return 1400;
     return run == RUN_PROTOCOL && pair == 3 && frame == 0 ? 530 : LINE;
   endfunction
 
+  // first of the one-pair rows that run to a row 128, or -1
+  function automatic int first_one_pair_row(input int pair, input int frame);
+    if (run == RUN_SHORT && frame == 0) return 127;
+    if (run == RUN_SHORT && frame == 2 && (pair == 1 || pair == 2)) return 10;
+    if (run == RUN_SHORT && frame == 4) return 1;
+    if (run == RUN_JOIN && frame == 0) return 16;
+    if (run == RUN_JOIN && pair == 0 && frame == 1) return 16;
+    return -1;
+  endfunction
+
+  // one-pair rows follow each other at this interval
+  function automatic int one_pair_step(input int frame);
+    return run == RUN_SHORT && frame == 4 ? 2 : 6;
+  endfunction
+
+  // the first one-pair row starts a step after the last pair of the row before
+  function automatic int row_offset(input int pair, input int frame, input int row);
+    int first;
+
+    first = first_one_pair_row(pair, frame);
+    if (first < 0 || row < first) return row * line_period(pair, frame);
+    return line_period(pair, frame) * (first - 1) + 2 * 255 + one_pair_step(frame) * (row - first + 1);
+  endfunction
+
   function automatic int rows_in_frame(input int pair, input int frame);
+    if (first_one_pair_row(pair, frame) >= 0) return 129;
+    if (run == RUN_SHORT && frame == 2) return 10;
+    if (run == RUN_SHORT && frame >= 6 && frame <= 10) return frame == 7 ? 2 : frame == 9 ? 3 : 1;
     if (run == RUN_RESETS && frame == 1) return 40;
     if (run == RUN_PROTOCOL && pair == 2 && frame == 0) return 129;
     if (run == RUN_PROTOCOL && pair == 3 && frame == 0) return 126;
@@ -489,6 +544,17 @@ module yerres_sgm_tb;
   endfunction
 
   function automatic int pairs_in_row(input int pair, input int frame, input int row);
+    if (first_one_pair_row(pair, frame) >= 0 && row >= first_one_pair_row(pair, frame)) return 1;
+    if (run == RUN_SHORT && row == rows_in_frame(pair, frame) - 1) begin
+      case (frame)
+        6: return 4;
+        7: return 20;
+        8: return 100;
+        9: return 50;
+        10: return 1;
+        default: ;
+      endcase
+    end
     if (run == RUN_PROTOCOL && frame == 0) begin
       if (pair == 1 && row == 20) return 257;
       if (pair == 2 && row == 128) return 8;
@@ -546,7 +612,7 @@ module yerres_sgm_tb;
     column_index[pair] = 0;
     row_index[pair]++;
     if (row_index[pair] < rows_in_frame(pair, frame)) begin
-      next_pair_at[pair] = current_start[pair] + row_index[pair] * line_period(pair, frame);
+      next_pair_at[pair] = current_start[pair] + row_offset(pair, frame, row_index[pair]);
       return;
     end
     frame_index[pair]++;
@@ -785,6 +851,9 @@ module yerres_sgm_tb;
         if (data[7:0] != 8'd1 || data[15:8] != 8'd1 || data[31:24] != 8'd1) fail($sformatf("PROTO_COUNT 0x%08h", data));
         if (data[23:16] != 8'd0 && data[23:16] != 8'd8) fail($sformatf("PROTO_COUNT 0x%08h", data));
       end
+      // a cut frame that sent no point word sends no end-of-profile word, so its errors are not counted
+      RUN_SHORT: if (data != 32'h04050504) fail($sformatf("PROTO_COUNT 0x%08h", data));
+      RUN_JOIN: if (data != 32'h00000102) fail($sformatf("PROTO_COUNT 0x%08h", data));
       default: if (data != 32'h0) fail($sformatf("PROTO_COUNT 0x%08h", data));
     endcase
   endtask
@@ -1190,6 +1259,8 @@ module yerres_sgm_tb;
       "busy": run = RUN_BUSY;
       "regs": run = RUN_REGS;
       "restart": run = RUN_RESTART;
+      "short": run = RUN_SHORT;
+      "join": run = RUN_JOIN;
       default: begin
         fail("unknown test");
       end

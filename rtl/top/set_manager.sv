@@ -38,7 +38,9 @@ module set_manager (
   logic [7:0]  rows [2][4];
   logic        newest;
   logic [1:0]  closing;
-  logic        join_newest;
+  logic [1:0]  filling;
+  logic        join_bank;
+  logic        join_filling;
   logic        free_other;
   logic        free_newest;
   logic        take_bank;
@@ -48,16 +50,18 @@ module set_manager (
   logic [7:0]  proto_old;
   logic [8:0]  proto_sum;
 
-  // frame start: join the newest set, open one, or drop
-  assign join_newest = state[newest] == FILLING
-                    && !closing[newest]
-                    && !present[newest][start_pair]
-                    && age[newest] < set_window;
+  // frame start: join the newest filling set, open one, or drop
+  assign filling[0] = state[0] == FILLING && !closing[0];
+  assign filling[1] = state[1] == FILLING && !closing[1];
+  assign join_bank = filling[newest] ? newest : !newest;
+  assign join_filling = filling[join_bank]
+                     && !present[join_bank][start_pair]
+                     && age[join_bank] < set_window;
   assign free_other = state[!newest] == FREE;
   assign free_newest = state[newest] == FREE;
 
-  assign start_open = start_valid && !hold && !join_newest && (free_other || free_newest);
-  assign start_drop = start_valid && !hold && !join_newest && !free_other && !free_newest;
+  assign start_open = start_valid && !hold && !join_filling && (free_other || free_newest);
+  assign start_drop = start_valid && !hold && !join_filling && !free_other && !free_newest;
   assign open_valid = start_open;
   assign open_bank = free_other ? !newest : newest;
 
@@ -105,10 +109,10 @@ module set_manager (
       end
 
       if (start_valid && !hold) begin
-        if (join_newest) begin
-          present[newest][start_pair] <= 1'b1;
+        if (join_filling) begin
+          present[join_bank][start_pair] <= 1'b1;
           pair_active[start_pair] <= 1'b1;
-          pair_bank[start_pair] <= newest;
+          pair_bank[start_pair] <= join_bank;
         end else if (start_open) begin
           state[open_bank] <= FILLING;
           age[open_bank] <= 17'd0;

@@ -158,12 +158,9 @@ def test_picker_tie_threshold_and_uniqueness():
 
 
 def test_valid_centre_rows():
-    bad = np.zeros(ROWS, bool)
-    bad[30] = True
-    valid = valid_centre_rows(bad)
+    valid = valid_centre_rows()
     assert not valid[:2].any() and not valid[126:].any()
-    assert valid[2] and valid[27] and valid[33] and valid[125]
-    assert not valid[28:33].any()
+    assert valid[2:126].all()
 
 
 # result words
@@ -199,7 +196,7 @@ def test_input_back_to_back_and_long_line():
     for event in sorted(events):
         pair_input.offer(*event)
     frame = pair_input.frames[0]
-    assert not frame.cut and not frame.bad.any()
+    assert not frame.cut
     assert frame.left[0, 100] == 1 and frame.left[0, 101] == 1
     assert len(frame.row_ends) == ROWS
     assert frame.errors == 2
@@ -214,20 +211,61 @@ def test_input_ignores_pairs_before_start_of_frame():
     assert pair_input.frames[0].errors == 0
 
 
-def test_input_short_line_and_cut():
+def test_input_short_line_cuts_frame():
     pair_input = PairInput()
     pair_input.enable(0)
     offer_frame(pair_input, 0, period=530, lines=126, columns={30: 200, 125: 153})
     pair_input.offer(66556, 1, 1, 1, 1)
     frame = pair_input.frames[0]
-    assert frame.cut and frame.bad[30] and frame.bad[125]
-    assert frame.errors == 2
-    assert len(frame.row_ends) == 125
+    assert frame.cut and frame.end == 31 * 530
+    assert frame.errors == 1
+    assert len(frame.row_ends) == 30
     results = frame_results(3, frame, PartitionConfig(threshold=255))
-    assert len(results) == 124
-    assert decode_word(results[-1].word) == dict(kind=1, pair=3, cut=1, count=123, errors=2)
+    assert len(results) == 29
+    assert decode_word(results[-1].word) == dict(kind=1, pair=3, cut=1, count=28, errors=1)
     rows = [decode_word(result.word)["row"] for result in results[:-1]]
-    assert rows == list(range(123))
+    assert rows == list(range(28))
+    assert pair_input.frame.start == 66556 and pair_input.pending_errors == 0
+
+
+def test_input_short_last_row_cuts_frame():
+    pair_input = PairInput()
+    pair_input.enable(0)
+    offer_frame(pair_input, 0, columns={127: 1})
+    pair_input.offer(127 * 516 + 6, 0, 1, 1, 1)
+    pair_input.offer(127 * 516 + 8, 0, 0, 1, 1)
+    frame = pair_input.frames[0]
+    assert frame.cut and frame.errors == 1
+    results = frame_results(0, frame, PartitionConfig())
+    assert decode_word(results[-1].word)["count"] == 125
+    assert pair_input.frame is None and pair_input.pending_errors == 0
+
+
+def test_input_one_pair_rows_ignored_after_cut():
+    pair_input = PairInput()
+    pair_input.enable(0)
+    offer_frame(pair_input, 0, lines=10)
+    for row in range(10, 129):
+        pair_input.offer(5160 + 6 * (row - 10), 0, 1, 1, 1)
+    offer_frame(pair_input, 6400)
+    first, second = pair_input.frames
+    assert first.cut and first.errors == 1 and first.end == 5166
+    assert decode_word(frame_results(1, first, PartitionConfig())[-1].word)["count"] == 8
+    assert not second.cut and second.errors == 0
+
+
+def test_cut_frame_without_point_word_sends_nothing():
+    pair_input = PairInput()
+    pair_input.enable(0)
+    offer_frame(pair_input, 0, lines=1, columns={0: 4})
+    offer_frame(pair_input, 10, lines=2, columns={1: 20})
+    offer_frame(pair_input, 570)
+    first, second = pair_input.frames[:2]
+    assert first.cut and first.errors == 1
+    assert frame_results(0, first, PartitionConfig()) == []
+    words = [decode_word(result.word) for result in frame_results(0, second, PartitionConfig())]
+    assert [word["kind"] for word in words] == [0, 1]
+    assert (words[1]["cut"], words[1]["count"], words[1]["errors"]) == (1, 1, 1)
 
 
 def test_input_rows_past_127_and_disable():
@@ -412,6 +450,24 @@ def test_sets_drop_without_free_bank():
     assert tracker.dropped == [1, 0, 0, 0]
 
 
+def test_sets_join_older_filling_set_after_newest_closed():
+    frames = [FrameEntry(0, 0, 0, 13000, [], 14), FrameEntry(0, 1, 14000, 35000, [], 14),
+              FrameEntry(1, 0, 26000, 34000, [], 14), FrameEntry(1, 1, 36000, 102000, [], ROWS)]
+    tracker = compose(frames, 60000, 1500, controls=[(-1, "disable", 2), (-1, "disable", 3)])
+    assert members(tracker) == [[(0, 0), (1, 1)], [(0, 1), (1, 0)]]
+    assert tracker.sets[1].closed == 35000 and tracker.sets[0].closed == 102000
+    assert [frame_set.number for frame_set in tracker.sets] == [1, 0]
+    assert tracker.dropped == [0, 0, 0, 0]
+
+
+def test_sets_drop_when_newest_filling_set_has_pair():
+    frames = [FrameEntry(0, 0, 0, 13000, [], 14), FrameEntry(0, 1, 14000, 37000, [], 14),
+              FrameEntry(1, 0, 26000, 34000, [], 14), FrameEntry(1, 1, 36000, 102000, [], ROWS)]
+    tracker = compose(frames, 60000, 1500, controls=[(-1, "disable", 2), (-1, "disable", 3)])
+    assert members(tracker) == [[(0, 0)], [(0, 1), (1, 0)]]
+    assert tracker.dropped == [0, 1, 0, 0]
+
+
 def test_sets_disable_closes_without_pair():
     frames = frames_at({0: 0, 1: 0, 2: 0}, length=20000)
     tracker = compose(frames, 60000, 1500, controls=[(5000, "disable", 3)])
@@ -455,6 +511,27 @@ def test_images_follow_formula():
 
         assert left[y, x] == scene(x)
         assert right[y, x] == scene(x + truth)
+
+
+def test_one_pair_row_times():
+    from make_cases import FrameStimulus, one_pair_rows
+    stimulus = FrameStimulus(2, 1000)
+    extra = one_pair_rows(stimulus, 10, 6)
+    assert stimulus.line_offsets[10] == 10 * 516 and stimulus.line_offsets[127] == 10 * 516 + 6 * 117
+    assert stimulus.line_columns[127] == 1 and extra == [(1000 + 10 * 516 + 6 * 118, 0, 1)]
+    stimulus = FrameStimulus(4, 0)
+    assert one_pair_rows(stimulus, 1, 2) == [(510 + 2 * 128, 0, 1)] and stimulus.line_offsets[1] == 512
+    stimulus = FrameStimulus(0, 0)
+    assert one_pair_rows(stimulus, 127, 6) == [(127 * 516 + 6, 0, 1)] and stimulus.line_offsets[127] == 127 * 516
+
+
+def test_join_run_fills_older_set():
+    from make_cases import join_run, model_run, protocol_count
+    run = join_run()
+    tracker, partition = model_run(run, run.config, run.settings)
+    assert members(tracker) == [[(0, 0), (1, 1)], [(0, 1), (1, 0)]]
+    assert [frame_set.number for frame_set in tracker.sets] == [1, 0]
+    assert protocol_count(partition) == 0x00000102
 
 
 def test_profiles_per_second():
@@ -515,7 +592,7 @@ def test_vector_forms_match_loops():
         lanes = scalar_step(lanes, list(cost[40, x]), 3, 11)
         assert path[40, x].tolist() == lanes
 
-    valid = valid_centre_rows(np.zeros(ROWS, bool))
+    valid = valid_centre_rows()
     path = aggregate_t2b(cost, valid, 3, 11)
     lanes = list(cost[2, 77])
     for y in range(3, ROWS - 2):

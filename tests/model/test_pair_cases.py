@@ -19,7 +19,7 @@ def test_case_file_is_current(run, tmp_path):
 def test_protocol_end_words():
     words = [decode_word(word) for _, word in expected_words(runs()[1])]
     ends = [(word["cut"], word["count"], word["errors"]) for word in words if word["kind"] == 1]
-    assert ends == [(1, 10, 255), (1, 4, 1), (1, 68, 4), (0, 128, 1), (0, 128, 1), (1, 48, 8), (0, 128, 0)]
+    assert ends == [(1, 10, 255), (1, 4, 1), (1, 28, 3), (1, 125, 1), (1, 125, 1), (1, 48, 0), (0, 128, 0)]
 
 
 def test_bist_results():
