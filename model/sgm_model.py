@@ -68,7 +68,9 @@ class PairInput:
         frame.cut = cut
         frame.end = cycle
         frame.errors = min(255, self.pending_errors)
-        self.pending_errors = 0
+        # a frame cut in row 0 sends no word, so its errors go to the next
+        if not (cut and not frame.row_ends):
+            self.pending_errors = 0
         self.frames.append(frame)
         self.frame = None
 
@@ -85,6 +87,7 @@ class PairInput:
     def disable(self, cycle):
         if self.enabled and self.frame is not None:
             self.close_frame(cycle, True)
+        self.pending_errors = 0
         self.enabled = False
         self.started = False
 

@@ -201,8 +201,11 @@ module pair_input import sgm_pkg::*; (
       error_count <= 8'd0;
     end else if (!enable) begin
       error_count <= 8'd0;
+    end else if (frame_cut && (row == 7'd0) && row_active) begin
+      // a frame cut in row 0 sends no word, so its errors go to the next
+      error_count <= error_total;
     end else if (frame_complete || frame_cut) begin
-      error_count <= {7'd0, later_error};
+      error_count <= 8'd0;
     end else if (frame_error || later_error) begin
       if (error_count != 8'hff) begin
         error_count <= error_count + 8'd1;

@@ -254,7 +254,7 @@ def test_input_one_pair_rows_ignored_after_cut():
     assert not second.cut and second.errors == 0
 
 
-def test_cut_frame_without_point_word_sends_nothing():
+def test_frame_cut_in_row_0_sends_nothing_and_passes_its_errors_on():
     pair_input = PairInput()
     pair_input.enable(0)
     offer_frame(pair_input, 0, lines=1, columns={0: 4})
@@ -265,7 +265,7 @@ def test_cut_frame_without_point_word_sends_nothing():
     assert frame_results(0, first, PartitionConfig()) == []
     words = [decode_word(result.word) for result in frame_results(0, second, PartitionConfig())]
     assert [word["kind"] for word in words] == [0, 1]
-    assert (words[1]["cut"], words[1]["count"], words[1]["errors"]) == (1, 1, 1)
+    assert (words[1]["cut"], words[1]["count"], words[1]["errors"]) == (1, 1, 2)
 
 
 def test_input_rows_past_127_and_disable():
