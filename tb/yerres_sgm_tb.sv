@@ -851,14 +851,98 @@ module yerres_sgm_tb;
         if (data[7:0] != 8'd1 || data[15:8] != 8'd1 || data[31:24] != 8'd1) fail($sformatf("PROTO_COUNT 0x%08h", data));
         if (data[23:16] != 8'd0 && data[23:16] != 8'd8) fail($sformatf("PROTO_COUNT 0x%08h", data));
       end
-      // a cut frame that sent no point word sends no end-of-profile word, so its errors are not counted
-      RUN_SHORT: if (data != 32'h04050504) fail($sformatf("PROTO_COUNT 0x%08h", data));
+      // the errors of a frame cut in row 0 count towards the next frame
+      RUN_SHORT: if (data != 32'h07080807) fail($sformatf("PROTO_COUNT 0x%08h", data));
       RUN_JOIN: if (data != 32'h00000102) fail($sformatf("PROTO_COUNT 0x%08h", data));
       default: if (data != 32'h0) fail($sformatf("PROTO_COUNT 0x%08h", data));
     endcase
   endtask
 
-  // core reset during a stalled packet, then presetn at several handshake phases
+  // pclk edges, and the last one at which pready rose
+  int pclk_edges = 0;
+  int ready_edge = 0;
+
+  always @(posedge pclk) begin
+    pclk_edges++;
+    #1;
+    if (pready === 1'b1) ready_edge = pclk_edges;
+  end
+
+  // pclk edges from the setup phase to pready
+  task automatic access_length(input bit write, output int length);
+    logic [31:0] data;
+    logic error;
+    int setup_edge;
+
+    setup_edge = pclk_edges + 1;
+    apb_access(write, write ? 12'h010 : ADDR_ID, register_reset(12'h010), data, error);
+    #2;
+    length = ready_edge - setup_edge;
+  endtask
+
+  // rst_n falls lead pclk edges and offset ns into an access, and since it
+  // reaches pclk through a two-flop synchronizer, only an answer from the
+  // third pclk edge after that on may carry pslverr
+  task automatic access_under_core_reset(input bit write, input int lead, input real offset);
+    logic [31:0] data;
+    logic error;
+    int fall_edge;
+    int answer_edge;
+    int started;
+    bit done;
+
+    @(posedge pclk);
+    psel <= 1'b1;
+    penable <= 1'b0;
+    pwrite <= write;
+    paddr <= write ? 12'h010 : ADDR_ID;
+    pwdata <= 32'h00012345;
+    done = 1'b0;
+    fall_edge = 0;
+    for (int i = 0; !done && (fall_edge == 0 || pclk_edges - fall_edge <= 6); i++) begin
+      if (i == lead) begin
+        #(offset) rst_n = 1'b0;
+        fall_edge = pclk_edges;
+      end
+      @(posedge pclk);
+      penable <= 1'b1;
+      if (pready === 1'b1) begin
+        done = 1'b1;
+        data = prdata;
+        error = pslverr;
+        psel <= 1'b0;
+        penable <= 1'b0;
+      end
+    end
+    if (!done) fail("no pready after rst_n fell during an access");
+    while (fall_edge == 0) begin
+      #(offset) rst_n = 1'b0;
+      fall_edge = pclk_edges;
+    end
+    #2;
+    answer_edge = ready_edge - fall_edge;
+
+    // result until the reset is synchronized, pslverr from the fourth edge
+    if ($isunknown({error, data})) fail("response unknown after rst_n fell during an access");
+    if (answer_edge > 4) fail($sformatf("pready at pclk edge %0d after rst_n fell", answer_edge));
+    if (answer_edge <= 2 && error) fail($sformatf("pslverr at pclk edge %0d after rst_n fell", answer_edge));
+    if (answer_edge == 4 && !error) fail("no pslverr at the fourth pclk edge after rst_n fell");
+    if (error && data !== 32'h0) fail($sformatf("prdata 0x%08h with pslverr after rst_n fell", data));
+    if (!error && !write && data !== ID_VALUE) fail($sformatf("ID 0x%08h after rst_n fell", data));
+
+    // after the release the write is gone and the next access works
+    wait_cycles(3);
+    #2 rst_n = 1'b1;
+    started = now();
+    do begin
+      apb_access(1'b0, 12'h010, '0, data, error);
+      if (now() - started > int'(2000.0 / period_ns)) fail("APB still refused 2 us after core reset");
+    end while (error);
+    if (data !== register_reset(12'h010)) fail($sformatf("SET_WINDOW 0x%08h after a write in flight at core reset", data));
+  endtask
+
+  // core reset during a stalled packet and during accesses, then presetn at
+  // several handshake phases
   task automatic run_resets();
     logic [31:0] data;
     logic error;
@@ -867,6 +951,7 @@ module yerres_sgm_tb;
     int started;
     int waited;
     bit done;
+    int length;
 
     stall_packet = 0;
     stall_after = 300;
@@ -889,6 +974,20 @@ module yerres_sgm_tb;
       if (now() - started > int'(2000.0 / period_ns)) fail("APB still refused 2 us after core reset");
     end while (error);
     if (data !== ID_VALUE) fail($sformatf("ID 0x%08h after core reset", data));
+
+    // a write and a read, with rst_n falling in every pclk cycle of the wait,
+    // and at four points of the cycle in the last three
+    for (int kind = 0; kind < 2; kind++) begin
+      access_length(kind == 0, length);
+      for (int lead = 0; lead < length; lead++) begin
+        for (int step = 0; step < 4; step += lead < length - 3 ? 2 : 1) begin
+          access_under_core_reset(kind == 0, lead, 2.5 + 5.0 * step);
+        end
+      end
+    end
+    apb_write_expect(12'h010, 32'h00001234, 1'b0);
+    apb_read_expect(12'h010, 32'h00001234, 32'hFFFFFFFF);
+    apb_write_expect(12'h010, register_reset(12'h010), 1'b0);
     reset_shadows();
     check_reset_values();
     apb_write_expect(ADDR_CTRL, 32'hF, 1'b1);
