@@ -464,8 +464,8 @@ Where requests meet
        meet
    * - profile banks
      - filling and draining
-     - a bank is either filling or draining; a frame with no free bank is
-       dropped and counted
+     - a bank is either filling or draining; a frame that joins no filling
+       set and finds no free bank is dropped and counted
    * - result chain
      - west word and own word, same cycle
      - the west word passes, the own word waits in the FIFO

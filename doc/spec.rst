@@ -157,8 +157,7 @@ for each neighbour in raster order (top-left first, centre skipped). Bit k is
 1 when neighbour k is less than the centre pixel. Bit 0 is the top-left
 neighbour (cx - 2, cy - 2) and bit 23 the bottom-right one.
 
-A centre is valid when 2 <= cx <= 253, 2 <= cy <= 125, and none of rows
-cy - 2 to cy + 2 is bad.
+A centre is valid when 2 <= cx <= 253 and 2 <= cy <= 125.
 
 Matching cost (``hamming_cost``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -315,6 +314,8 @@ banks (512x32 each, word address = pair x 128 + row).
 * A pair's frame starts with its point word for row 0.
 * It joins the newest filling set if that set has no frame of the pair and
   was opened less than W cycles ago (register ``SET_WINDOW``, default 60,000).
+  A set fills from its opening until it closes, so a frame that starts while
+  the newest set drains can join an older set that still fills.
   Otherwise it opens a new set in a free bank. With no free bank the frame is
   dropped, and counted for the pair in ``DROP_COUNT``. A write of
   ``SET_WINDOW`` applies at once, to sets already filling. A frame of pair p
