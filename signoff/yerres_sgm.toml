@@ -126,7 +126,8 @@ reason = "four-phase handshake between pclk and clk, each side through a two-flo
 [[crossing]]
 scheme = "reset"
 from = ["u_core_reset.stage2"]
-reason = "the core reset's state seen in pclk, through a reset synchronizer of its own"
+stages = 4
+reason = "the core reset seen in pclk: it clears a reset synchronizer that holds it until two pclk edges after its release, and a two-flop synchronizer, that one's only load, hands it to the pclk logic, so the assertion too arrives at a pclk edge"
 
 [[crossing]]
 scheme = "qualified"

@@ -35,10 +35,12 @@ module access_crossing (
   logic        acknowledge;
   logic        acknowledge_sync;
   logic        acknowledge_delayed;
+  logic        acknowledge_seen;
   logic        request_sync;
   logic        handshake_free;
   logic        hold_load;
   logic        core_reset_view_n;
+  logic        core_reset_sync_n;
   logic [3:0]  core_ready_shift;
   logic        core_ready;
   logic        hold_write;
@@ -50,6 +52,9 @@ module access_crossing (
   core_state_t core_state_next;
 
   // core reset seen from pclk
+  // the reset synchronizer holds a core reset of any length until two pclk
+  // edges after its release, and only u_core_reset_sync samples it, so the
+  // assertion too reaches the pclk logic at a pclk edge.
   reset_sync u_core_reset_view (
     .clk       (pclk),
     .rst_n_in  (rst_n),
@@ -57,16 +62,28 @@ module access_crossing (
     .rst_n_out (core_reset_view_n)
   );
 
+  // a pclk reset alone leaves the core ready; the acknowledge synchronizer,
+  // which comes out of that reset at 1, holds every access until this one
+  // has sampled the core's state.
+  sync_2ff #(.RESET_VALUE(1'b1)) u_core_reset_sync (
+    .clk   (pclk),
+    .rst_n (presetn),
+    .d     (core_reset_view_n),
+    .q     (core_reset_sync_n)
+  );
+
   // refuse accesses for 4 more pclk cycles
-  always_ff @(posedge pclk or negedge core_reset_view_n) begin
-    if (!core_reset_view_n) begin
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      core_ready_shift <= '1;
+    end else if (!core_reset_sync_n) begin
       core_ready_shift <= '0;
     end else begin
       core_ready_shift <= {core_ready_shift[2:0], 1'b1};
     end
   end
 
-  assign core_ready = core_ready_shift[3];
+  assign core_ready = core_reset_sync_n && core_ready_shift[3];
 
   // acknowledge into pclk
   // the stages and the delayed copy come out of a pclk reset at 1, so the
@@ -91,6 +108,11 @@ module access_crossing (
 
   assign handshake_free = !request && !loaded && !acknowledge_sync && !acknowledge_delayed;
 
+  // a core reset sets the acknowledge at once, and that edge can reach pclk
+  // one edge ahead of the reset itself, so the result is taken only once
+  // the acknowledge has been high for two pclk edges.
+  assign acknowledge_seen = acknowledge_sync && acknowledge_delayed;
+
   // pclk side
   assign command_taken = command_valid && (!core_ready || handshake_free);
 
@@ -110,7 +132,7 @@ module access_crossing (
       if (!core_ready) begin
         response_valid = 1'b1;
         response_error = 1'b1;
-      end else if (acknowledge_sync) begin
+      end else if (acknowledge_seen) begin
         response_valid = 1'b1;
         response_error = hold_error;
         response_read_data = hold_read_data;
@@ -126,7 +148,7 @@ module access_crossing (
       loaded <= hold_load;
       if (loaded && core_ready) begin
         request <= 1'b1;
-      end else if (request && (!core_ready || acknowledge_sync)) begin
+      end else if (request && (!core_ready || acknowledge_seen)) begin
         request <= 1'b0;
       end
     end
