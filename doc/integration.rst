@@ -284,9 +284,10 @@ either order.
      - 16 ``clk``
      - the top may send its first command word to the partitions
    * - ``rst_n``
-     - 4 ``pclk`` after the core
+     - 8 ``pclk`` after the core
      - APB accesses to the core complete normally, and before that with
-       ``pslverr``
+       ``pslverr`` (2 ``pclk`` for the core reset's synchronizer in
+       ``pclk``, 2 for the ``sync_2ff`` behind it, then 4)
    * - ``presetn``
      - 2 ``pclk``
      - the APB slave accepts accesses, and an access started earlier waits
@@ -374,10 +375,16 @@ template, both profile banks) and the four of each partition.
      - writing 1 starts BIST, and the bit reads 0
    * - ``bist_start`` pin
      - a rising edge starts BIST, after a two-flop synchronizer on ``clk``
-       (the pin held high through a reset starts nothing)
+
+The pin's synchronizer and edge detector have no reset and follow the pin
+while the core is held in reset. A rise after the last ``clk`` edge of a
+core reset therefore starts BIST, in the two cycles of leaving reset as in
+any later cycle. A pin that is high at that edge counts as held high
+through the reset and starts nothing, which needs ``clk`` running during
+the reset.
 
 Starting BIST clears every pair's enable, ends a stream packet in progress
-with the abort word, discards every open set, sends the BIST command over
+with the abort word, discards every set whose packet has not begun, sends the BIST command over
 the chain to the partitions, and clears both tables' loaded status, since
 March C- overwrites them. The tables must be written again before a pair is
 enabled. A march makes ten operations on each word, one a cycle, so the

@@ -483,8 +483,15 @@ Where requests meet
    * - reset of ``clk`` alone
      - 
      - every core register, table status, set and partition returns to
-       reset; APB accesses complete with ``pslverr`` until 4 ``pclk`` cycles
-       after the core is out of reset; the stream's ``m_axis_tvalid`` is 0
+       reset, and the stream's ``m_axis_tvalid`` is 0. Counting ``pclk``
+       rising edges after ``rst_n`` falls, an access that completes at edge
+       1 or 2 completes as without the reset, one that completes at edge 3
+       either so or with ``pslverr`` and ``prdata`` 0, and every access that
+       completes from edge 4 until 8 ``pclk`` cycles after the core is out
+       of reset completes with ``pslverr`` and ``prdata`` 0. An access in
+       progress when ``rst_n`` falls therefore completes by edge 4. A write
+       answered with ``pslverr`` may have taken effect before the reset,
+       which then returns its register to the reset value
    * - reset of ``pclk`` alone
      - 
      - only the APB slave and its side of the handshake are cleared; an access

@@ -284,8 +284,12 @@ Register file and access handshake
 The APB slave sends each access to the core domain under a four-phase
 handshake: address, data and direction are held in registers without reset,
 the request is a level through ``sync_2ff``, and the core returns a level
-acknowledge through ``sync_2ff`` with the read data held stable. The
-configuration exists once, in the ``clk`` domain. Writes to the partition
+acknowledge through ``sync_2ff`` with the read data held stable. The core
+reset reaches the APB side through a reset synchronizer in ``pclk`` and a
+``sync_2ff`` behind it, so its assertion and its release both arrive at
+``pclk`` edges. A core reset sets the acknowledge at once, so the APB side
+takes a result only from an acknowledge that has been high for two ``pclk``
+edges. The configuration exists once, in the ``clk`` domain. Writes to the partition
 registers of the register file are sent over the command chain as well.
 
 Triangulation
