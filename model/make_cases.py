@@ -343,9 +343,9 @@ def write_expected(path, words):
 #   resets    0 (frames 0, cut by the core reset)  0 (frames 2 after reset)
 #   restart   0 (frames 0, partitions at their reset penalties)  1 (frames 1, P1 7, P2 40,
 #             disparities 8 to 23)
-#   short     0 (frames 0, short row 127, 125 rows)  1 (frames 1)  2 (frames 2, 8 rows)  3 (frames 3)
+#   regs      0 (frames 0, short row 127, 125 rows)  1 (frames 1)  2 (frames 2, 8 rows)  3 (frames 3)
 #             4 (frames 4, 1 row)  5 (frames 5)  6 (frames 7, 1 row)  7 (frames 9, 2 rows)  8 (frames 11)
-#   join      0 (0:1 1:0, 14 rows each)  1 (0:0 1:1, pair 0 14 rows)
+#             9 (0:13 1:12, 14 rows each)  10 (0:12 1:13, pair 0 14 rows)
 #
 # make_cases.py prints the same table from the model and stops if any latency
 # assumption changes it.
@@ -411,8 +411,7 @@ def runs():
     changed = PartitionConfig(7, 40, UNIQUENESS, THRESHOLD, package_disparities())
     restart = {pair: [FrameStimulus(0, 0), FrameStimulus(1, F + 2000, deeper=4, settings=changed)] for pair in range(PAIRS)}
     table.append(Run("restart", restart, 1.0))
-    table.append(short_row_run())
-    table.append(join_run())
+    table.append(regs_run())
     return table
 
 
@@ -420,7 +419,7 @@ def runs():
 # a short row 127 on every pair, one-pair rows from row 10 on pairs 1 and 2
 # (pairs 0 and 3 are cut between rows by the next frame's start), one-pair rows
 # from row 1 with a pix_sol every other cycle, and frames cut in quick succession.
-def short_row_run():
+def short_row_frames():
     F = FRAME_CYCLES
     T = 4 * F + 14000
     frames = {pair: [] for pair in range(PAIRS)}
@@ -449,36 +448,51 @@ def short_row_run():
             FrameStimulus(10, T + 1920, lines=1, line_columns={0: 1}),
             FrameStimulus(11, T + 5000),
         ]
-    return Run("short", frames, 1.0, extra, config=reset_value_config(), settings=reset_value_settings(),
-               writes=reset_value_writes(0xF))
+    return frames, extra
 
 
 # Pairs 0 and 1 alone. Set A opens with pair 0's frame F1 and set B with its
 # next frame F2. Pair 1's frame G1 joins B. F2 has slower lines so that it ends
 # last and B closes then. Pair 1's compliant frame G2 starts while B drains and
 # A still fills without pair 1, so it joins A.
-def join_run():
+def join_frames(start, first_index):
     frames = {pair: [] for pair in range(PAIRS)}
     extra = {pair: [] for pair in range(PAIRS)}
-    first = FrameStimulus(0, 0)
-    second = FrameStimulus(1, 14000, line_period=1400)
+    first = FrameStimulus(first_index, start)
+    second = FrameStimulus(first_index + 1, start + 14000, line_period=1400)
     extra[0] = one_pair_rows(first, 16, 6) + one_pair_rows(second, 16, 6)
     frames[0] = [first, second]
-    first = FrameStimulus(0, 26000)
+    first = FrameStimulus(first_index, start + 26000)
     extra[1] = one_pair_rows(first, 16, 6)
-    frames[1] = [first, FrameStimulus(1, 36000)]
-    controls = [(-1, "disable", pair) for pair in (2, 3)]
-    return Run("join", frames, 1.0, extra, controls, config=reset_value_config(), settings=reset_value_settings(),
-               writes=reset_value_writes(0x3))
+    frames[1] = [first, FrameStimulus(first_index + 1, start + 36000)]
+    return frames, extra
+
+
+# The register checks run from reset without frames and leave every register
+# but the tables and the enable at its reset value. The short rows follow, then
+# pairs 2 and 3 are disabled and pairs 0 and 1 send frames 12 and 13 alone.
+JOIN_START = 5 * FRAME_CYCLES + 27000
+JOIN_DISABLE = JOIN_START - 2000
+
+
+def regs_run():
+    frames, extra = short_row_frames()
+    later_frames, later_extra = join_frames(JOIN_START, 12)
+    for pair in range(PAIRS):
+        frames[pair] += later_frames[pair]
+        extra[pair] += later_extra[pair]
+    controls = [(JOIN_DISABLE, "disable", pair) for pair in (2, 3)]
+    return Run("regs", frames, 1.0, extra, controls, config=reset_value_config(), settings=reset_value_settings(),
+               writes=reset_value_writes(0xF))
 
 
 # errors reach PROTO_COUNT only in end-of-profile words
-def protocol_count(partition):
+def protocol_count(partition, before=None):
     value = 0
     for pair in range(PAIRS):
         total = 0
-        for _, _, results in partition[pair]:
-            if results:
+        for _, frame, results in partition[pair]:
+            if results and (before is None or frame.end < before):
                 total += decode_word(results[-1].word)["errors"]
         value |= min(255, total) << (8 * pair)
     return value
@@ -534,6 +548,8 @@ def main():
         if run.writes:
             write_apb(arguments.output / f"{run.name}.apb", run.writes)
             report.append(f"{run.name:10} PROTO_COUNT {protocol_count(partition):08X}")
+        if run.name == "regs":
+            report.append(f"{run.name:10} PROTO_COUNT {protocol_count(partition, JOIN_DISABLE):08X} before the join")
         if not run.name.startswith("resets"):
             write_expected(arguments.output / f"{run.name}.exp", expected_words(tracker, run_config))
     resets = expected_words(results["resets_before"], config) + expected_words(results["resets_after"], config)

@@ -19,8 +19,10 @@ module yerres_sgm_tb;
   localparam int RUN_BUSY = 9;
   localparam int RUN_REGS = 10;
   localparam int RUN_RESTART = 11;
-  localparam int RUN_SHORT = 20;
-  localparam int RUN_JOIN = 21;
+
+  // regs: pairs 2 and 3 are disabled before frame 12
+  localparam int JOIN_START = 5 * FRAME + 27000;
+  localparam int JOIN_DISABLE = JOIN_START - 2000;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CTRL = 12'h004;
@@ -185,8 +187,8 @@ module yerres_sgm_tb;
       expected_words[i] = '1;
     end
 
-    // these runs keep every register but the tables and the enable at its reset value
-    if (run == RUN_SHORT || run == RUN_JOIN) $readmemh({"tests/cases/", test_name, ".apb"}, setup_words);
+    // regs keeps every register but the tables and the enable at its reset value
+    if (run == RUN_REGS) $readmemh("tests/cases/regs.apb", setup_words);
     else $readmemh("tests/cases/setup.apb", setup_words);
     $readmemh("tests/cases/tables.apb", tables_words);
     $readmemh("tests/cases/enable.apb", enable_words);
@@ -197,12 +199,10 @@ module yerres_sgm_tb;
     while (enable_count < APB_WORDS / 2 && enable_words[2 * enable_count] != '1) enable_count++;
     if (setup_count == 0 || tables_count == 0 || enable_count == 0) fail("configuration files missing or empty");
 
-    if (run != RUN_REGS) begin
-      expected_file = {"tests/cases/", test_name, ".exp"};
-      $readmemh(expected_file, expected_words);
-      while (expected_count < EXPECTED_WORDS / 2 && expected_words[2 * expected_count] <= 1) expected_count++;
-      if (expected_count == 0) fail({"no expected stream in ", expected_file});
-    end
+    expected_file = {"tests/cases/", test_name, ".exp"};
+    $readmemh(expected_file, expected_words);
+    while (expected_count < EXPECTED_WORDS / 2 && expected_words[2 * expected_count] <= 1) expected_count++;
+    if (expected_count == 0) fail({"no expected stream in ", expected_file});
   endtask
 
   // register map
@@ -462,9 +462,7 @@ module yerres_sgm_tb;
       RUN_RESTART: return 2;
       RUN_WORKLOAD: return 4;
       RUN_BIST: return 4;
-      RUN_SHORT: return 12;
-      RUN_JOIN: return 2;
-      RUN_REGS: return 0;
+      RUN_REGS: return 14;
       default: return 3;
     endcase
   endfunction
@@ -475,9 +473,9 @@ module yerres_sgm_tb;
     return 0;
   endfunction
 
-  // short rows: each case is followed by a compliant frame, and frames 6 to
-  // 10 are cut in quick succession
-  function automatic int short_start(input int frame);
+  // regs: short rows, each case followed by a compliant frame, frames 6 to
+  // 10 cut in quick succession, then frames 12 and 13 on pairs 0 and 1 alone
+  function automatic int regs_start(input int pair, input int frame);
     case (frame)
       0: return 0;
       1: return FRAME;
@@ -490,7 +488,9 @@ module yerres_sgm_tb;
       8: return 4 * FRAME + 14570;
       9: return 4 * FRAME + 14780;
       10: return 4 * FRAME + 15920;
-      default: return 4 * FRAME + 19000;
+      11: return 4 * FRAME + 19000;
+      12: return pair == 0 ? JOIN_START : pair == 1 ? JOIN_START + 26000 : -1;
+      default: return pair == 0 ? JOIN_START + 14000 : pair == 1 ? JOIN_START + 36000 : -1;
     endcase
   endfunction
 
@@ -499,29 +499,28 @@ module yerres_sgm_tb;
     if (run == RUN_MISSING && pair == 0 && frame == 1) return -1;
     if (run == RUN_RESETS && frame == 2) return 110000;
     if (run == RUN_RESTART && frame == 1) return FRAME + 2000;
-    if (run == RUN_SHORT) return short_start(frame);
-    if (run == RUN_JOIN) return pair == 0 ? 14000 * frame : pair == 1 ? 26000 + 10000 * frame : -1;
+    if (run == RUN_REGS) return regs_start(pair, frame);
     return offset(pair) + frame * FRAME;
   endfunction
 
   function automatic int line_period(input int pair, input int frame);
-    if (run == RUN_JOIN && pair == 0 && frame == 1) return 1400;
+    if (run == RUN_REGS && pair == 0 && frame == 13) return 1400;
     return run == RUN_PROTOCOL && pair == 3 && frame == 0 ? 530 : LINE;
   endfunction
 
   // first of the one-pair rows that run to a row 128, or -1
   function automatic int first_one_pair_row(input int pair, input int frame);
-    if (run == RUN_SHORT && frame == 0) return 127;
-    if (run == RUN_SHORT && frame == 2 && (pair == 1 || pair == 2)) return 10;
-    if (run == RUN_SHORT && frame == 4) return 1;
-    if (run == RUN_JOIN && frame == 0) return 16;
-    if (run == RUN_JOIN && pair == 0 && frame == 1) return 16;
+    if (run == RUN_REGS && frame == 0) return 127;
+    if (run == RUN_REGS && frame == 2 && (pair == 1 || pair == 2)) return 10;
+    if (run == RUN_REGS && frame == 4) return 1;
+    if (run == RUN_REGS && frame == 12) return 16;
+    if (run == RUN_REGS && pair == 0 && frame == 13) return 16;
     return -1;
   endfunction
 
   // one-pair rows follow each other at this interval
   function automatic int one_pair_step(input int frame);
-    return run == RUN_SHORT && frame == 4 ? 2 : 6;
+    return run == RUN_REGS && frame == 4 ? 2 : 6;
   endfunction
 
   // the first one-pair row starts a step after the last pair of the row before
@@ -535,8 +534,8 @@ module yerres_sgm_tb;
 
   function automatic int rows_in_frame(input int pair, input int frame);
     if (first_one_pair_row(pair, frame) >= 0) return 129;
-    if (run == RUN_SHORT && frame == 2) return 10;
-    if (run == RUN_SHORT && frame >= 6 && frame <= 10) return frame == 7 ? 2 : frame == 9 ? 3 : 1;
+    if (run == RUN_REGS && frame == 2) return 10;
+    if (run == RUN_REGS && frame >= 6 && frame <= 10) return frame == 7 ? 2 : frame == 9 ? 3 : 1;
     if (run == RUN_RESETS && frame == 1) return 40;
     if (run == RUN_PROTOCOL && pair == 2 && frame == 0) return 129;
     if (run == RUN_PROTOCOL && pair == 3 && frame == 0) return 126;
@@ -545,7 +544,7 @@ module yerres_sgm_tb;
 
   function automatic int pairs_in_row(input int pair, input int frame, input int row);
     if (first_one_pair_row(pair, frame) >= 0 && row >= first_one_pair_row(pair, frame)) return 1;
-    if (run == RUN_SHORT && row == rows_in_frame(pair, frame) - 1) begin
+    if (run == RUN_REGS && row == rows_in_frame(pair, frame) - 1) begin
       case (frame)
         6: return 4;
         7: return 20;
@@ -851,9 +850,8 @@ module yerres_sgm_tb;
         if (data[7:0] != 8'd1 || data[15:8] != 8'd1 || data[31:24] != 8'd1) fail($sformatf("PROTO_COUNT 0x%08h", data));
         if (data[23:16] != 8'd0 && data[23:16] != 8'd8) fail($sformatf("PROTO_COUNT 0x%08h", data));
       end
-      // the errors of a frame cut in row 0 count towards the next frame
-      RUN_SHORT: if (data != 32'h07080807) fail($sformatf("PROTO_COUNT 0x%08h", data));
-      RUN_JOIN: if (data != 32'h00000102) fail($sformatf("PROTO_COUNT 0x%08h", data));
+      // frames 12 and 13 add 2 errors on pair 0 and 1 on pair 1
+      RUN_REGS: if (data != 32'h07080909) fail($sformatf("PROTO_COUNT 0x%08h", data));
       default: if (data != 32'h0) fail($sformatf("PROTO_COUNT 0x%08h", data));
     endcase
   endtask
@@ -1139,6 +1137,14 @@ module yerres_sgm_tb;
     check_configuration();
   endtask
 
+  // error count of the short rows, then pairs 0 and 1 alone
+  task automatic run_join();
+    wait_until_cycle(JOIN_DISABLE);
+    // the errors of a frame cut in row 0 count towards the next frame
+    apb_read_expect(ADDR_PROTO_COUNT, 32'h07080807, 32'hFFFFFFFF);
+    apb_write_expect(ADDR_CTRL, 32'h3, 1'b0);
+  endtask
+
   // every register, no traffic
   task automatic run_regs();
     logic [11:0] unlisted [12] = '{12'h028, 12'h02C, 12'h03C, 12'h04C, 12'h07C, 12'h0A0,
@@ -1322,7 +1328,7 @@ module yerres_sgm_tb;
     // pin in the first cycle after the core's release, which its reset
     // synchronizer gives on the second edge
     core_reset();
-    wait_cycles(3);
+    wait_cycles(2);
     #2 bist_start = 1'b1;
     started = edges;
     wait_cycles(10);
@@ -1358,8 +1364,6 @@ module yerres_sgm_tb;
       "busy": run = RUN_BUSY;
       "regs": run = RUN_REGS;
       "restart": run = RUN_RESTART;
-      "short": run = RUN_SHORT;
-      "join": run = RUN_JOIN;
       default: begin
         fail("unknown test");
       end
@@ -1370,27 +1374,30 @@ module yerres_sgm_tb;
     reset_shadows();
     reset_all();
 
+    // register checks from reset, before any frame
     if (run == RUN_REGS) begin
       limit_cycles = 2000000;
       start_edge = edges;
       traffic = 1'b1;
       run_regs();
-    end else begin
-      if (run == RUN_RESTART) run_restart();
-      else apb_file(0, 1'b0, 1'b0);
-      start_traffic();
-      case (run)
-        RUN_RESETS: run_resets();
-        RUN_BIST: run_bist();
-        RUN_BUSY: run_busy();
-        RUN_WORKLOAD: run_workload();
-        RUN_RESTART: run_penalties();
-        default: ;
-      endcase
-      wait_stream_end();
-      check_counters();
-      check_rates(run == RUN_WORKLOAD || run == RUN_SKEW || run == RUN_LATE);
+      traffic = 1'b0;
     end
+
+    if (run == RUN_RESTART) run_restart();
+    else apb_file(0, 1'b0, 1'b0);
+    start_traffic();
+    case (run)
+      RUN_RESETS: run_resets();
+      RUN_BIST: run_bist();
+      RUN_BUSY: run_busy();
+      RUN_WORKLOAD: run_workload();
+      RUN_RESTART: run_penalties();
+      RUN_REGS: run_join();
+      default: ;
+    endcase
+    wait_stream_end();
+    check_counters();
+    check_rates(run == RUN_WORKLOAD || run == RUN_SKEW || run == RUN_LATE);
 
     if (!failed) $display("BENCH PASS");
     $finish(0);

@@ -525,13 +525,15 @@ def test_one_pair_row_times():
     assert one_pair_rows(stimulus, 127, 6) == [(127 * 516 + 6, 0, 1)] and stimulus.line_offsets[127] == 127 * 516
 
 
-def test_join_run_fills_older_set():
-    from make_cases import join_run, model_run, protocol_count
-    run = join_run()
+def test_regs_run_fills_older_set():
+    from make_cases import JOIN_DISABLE, model_run, protocol_count, regs_run
+    run = regs_run()
     tracker, partition = model_run(run, run.config, run.settings)
-    assert members(tracker) == [[(0, 0), (1, 1)], [(0, 1), (1, 0)]]
-    assert [frame_set.number for frame_set in tracker.sets] == [1, 0]
-    assert protocol_count(partition) == 0x00000102
+    assert members(tracker)[:9] == [[(pair, frame) for pair in range(4)] for frame in (0, 1, 2, 3, 4, 5, 7, 9, 11)]
+    assert members(tracker)[9:] == [[(0, 12), (1, 13)], [(0, 13), (1, 12)]]
+    assert [frame_set.number for frame_set in tracker.sets] == list(range(9)) + [10, 9]
+    assert protocol_count(partition, JOIN_DISABLE) == 0x07080807
+    assert protocol_count(partition) == 0x07080909
 
 
 def test_profiles_per_second():
