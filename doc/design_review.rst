@@ -5,7 +5,9 @@ The plan was reviewed before design work by working concrete cases through
 it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, clock and power plans, and the design's own hazards.
 Each fault below was shown by a failing case. A second round of cases, found
-by reading the plan and requirements, follows as R12 to R15. The column "Test
+by reading the plan and requirements, follows as R12 to R15, and R16, found
+after layout by working short rows through the chain, changed the
+specification of the pixel input. The column "Test
 or run" names the bench run (``+test=NAME``) or flow run that covers the
 finding; its current state is in the README.
 
@@ -139,3 +141,17 @@ finding; its current state is in the README.
        flagged invalid and the dependent deviations and wear figures carry
        the reserved code 0x8000.
      - ``missing``
+   * - R16
+     - Short rows overflowed the result FIFOs. With row 127 one pair long and
+       ended 8 cycles after row 126, each partition sent four words while
+       the top still worked on row 124's words, so 20 words met the chain
+       end's 16 places and rows came out as the bank's earlier content. Rows
+       of one pair at every other cycle overflowed the partitions' FIFOs as
+       well. The burst sizes held only after complete rows.
+     - major
+     - A short row cuts the frame, and the pairs after its ``pix_sol`` are
+       ignored up to the next ``pix_sof``, so point words come only at
+       complete rows, at least 512 cycles apart. A frame cut in row 0 sends
+       no word, and its errors count towards the next frame.
+     - ``regs`` (short row 127 on every pair, one-pair rows from rows 10
+       and 1, frames cut in quick succession)

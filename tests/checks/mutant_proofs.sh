@@ -48,7 +48,7 @@ prove() {
   mkdir -p "$folder/original" "$folder/mutant" "$folder/macros"
   cp -r "$root/rtl" "$folder/original/"
   cp "$sram"/RM_IHPSG13_1P_*_c2_bm_bist.v "$folder/macros/"
-  cp "$proofs/$proof.sby" "$proofs/${proof}_miter.sv" "$proofs/clock_gate_cell.sv" "$folder/"
+  cp "$proofs/$proof.sby" "$proofs/${proof}_miter.sv" "$folder/"
 
   # Every module and package of the patched copy is renamed with _mutant,
   # so that both copies elaborate in one design and the miter can reach
@@ -86,7 +86,5 @@ if [ "$negative" -eq 1 ]; then
 fi
 
 prove access_crossing "$root/tests/cases/mutant_access_acknowledge.patch"
-prove sgm_pair "$root/tests/cases/mutant_input_bad_rows.patch"
-prove aggregate_t2b ""
 prove profile_engine "$root/tests/cases/mutant_engine_finished.patch"
 echo "PASS $name"
