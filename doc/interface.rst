@@ -475,8 +475,9 @@ Where requests meet
        row 127), since point words come only at complete rows
    * - BIST and traffic
      - BIST start during frames, a drain or an APB access
-     - pairs disabled, packet aborted, open sets discarded, tables marked not
-       loaded; APB register accesses are served throughout
+     - pairs disabled, packet aborted, every set whose packet has not begun
+       discarded, tables marked not loaded; APB register accesses are served
+       throughout
    * - ``CTRL`` write and BIST start, same cycle
      - 
      - BIST wins; the enable bits stay 0
