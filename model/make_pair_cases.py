@@ -96,9 +96,9 @@ class Schedule:
 #                                   6 to 100 complete, each with its own p1, p2, u and t; 5 ignored
 #   protocol  2     50 51 57 58 52 53 54 55 56
 #                                   57 cut between rows (errors 255), 58 cut between rows (errors 1),
-#                                   52 cut by a sof in row 70 (errors 4),
-#                                   53 and 54 complete with a short row 127 (errors 1), 55 cut by a disable
-#                                   in row 50 (errors 8, the 129th row of 54), 56 clean; 50 and 51 ignored
+#                                   52 cut by its short row 30 (errors 3), 53 and 54 cut by a short row 127
+#                                   (errors 1, the 129th row of 54 ignored), 55 cut by a disable in row 50
+#                                   (errors 0), 56 clean; 50 and 51 ignored
 #   bist      3     70 71 72 73     70 cut by bist in row 40, bist result, 71 clean, 72 cut by a disable in
 #                                   row 30, bist result, no result from the bist cut by reset, 73 clean
 #   reset     0     90 91 92 93 94  90 up to row 57 (then reset), 92 with reset values, 93 up to row 1
