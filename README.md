@@ -112,7 +112,7 @@ each on its own threads (`CI_TOP_JOBS`, `CI_PAIR_JOBS` and `CI_FLOW_JOBS`,
 | unit benches | `tests/unit` | flow | 50 s | 26 s | pass |
 | four-state reset check, RTL | `tests/checks/reset_xcheck.sh` | flow | 28 s | 40 s | pass |
 | BIST fault injection, RTL, 21 cases | `tests/checks/bist_faults.sh` | flow | 294 s | 100 s | pass |
-| equivalence proofs of the two surviving top mutants | `tests/checks/mutant_proofs.sh` | flow | 25 s | 24 s | pass |
+| equivalence proofs of the two surviving top mutants | `tests/checks/mutant_proofs.sh` | flow | 25 s | 24 s (12 s since ffa5275) | pass |
 | `sgm_pair` through placement, then its constraint, macro and supply checks | `scripts/ci_flow.sh`, `build/ci/sgm_pair` | flow | 460 s | 368 s | pass |
 | floorplan and scan targets on the placed partition | `scripts/check_targets.tcl` | flow | 1 s | 1 s | pass |
 | `signoff run --early` on the globally placed partition | `signoff/sgm_pair.toml` | flow | 81 s | 44 s | pass |
@@ -137,6 +137,7 @@ empty `HOME`, all ended `12 passed, 0 failed`:
 | 9691500 | 3, 2, 2, lowest priority | shared with a layout build | 895 s |
 | 03785dc | 7, 4, 4 (default) | idle | 648 s |
 | 088c918 | 7, 4, 4 (default) | idle | 615 s |
+| ffa5275 | 3, 2, 2, lowest priority | shared with a layout build | 892 s |
 
 Both levels' function runs use the top-level bench `yerres_sgm_tb` (the
 partition is tested where it stands, as `dut.u_pair0` to `dut.u_pair3`) and
