@@ -205,7 +205,7 @@ top_floorplan_inputs := flow/floorplan.py flow/pre_floorplan.tcl flow/post_floor
 top_place_inputs := flow/pins.tcl flow/yerres_sgm/post_global_place.tcl flow/yerres_sgm/pre_resize.tcl \
   flow/yerres_sgm/scan_chains.tcl flow/scan_known.tcl flow/spares.tcl flow/yerres_sgm/edge_diodes.tcl
 top_cts_inputs := flow/post_cts.tcl flow/clock_split.tcl flow/yerres_sgm/pre_cts.tcl flow/yerres_sgm/balance.tcl flow/yerres_sgm/legalize.tcl \
-  flow/yerres_sgm/pre_global_route.tcl
+  flow/yerres_sgm/pre_global_route.tcl flow/yerres_sgm/held_nets.tcl
 top_grt_inputs := flow/route.mk flow/yerres_sgm/pre_global_route.tcl flow/yerres_sgm/legalize.tcl
 top_route_inputs := flow/detail_route.mk flow/decap.tcl
 top_final_inputs :=
@@ -225,7 +225,7 @@ $(top_stamps)/route.hash: $(top_stamps)/grt.hash FORCE
 	$(call hash,$(top_route_inputs),$<)
 $(top_stamps)/eco.hash: $(top_stamps)/route.hash FORCE
 	$(call hash,flow/eco_extract.tcl flow/eco_timing.tcl flow/eco_route.tcl flow/eco_pins.tcl flow/spares.tcl \
-	  flow/yerres_sgm/clock_eco.tcl \
+	  flow/yerres_sgm/clock_eco.tcl flow/yerres_sgm/held_nets.tcl \
 	  flow/yerres_sgm/clock_edits.tcl flow/yerres_sgm/legalize.tcl flow/yerres_sgm/edge_diodes.tcl,$<)
 $(top_stamps)/final.hash: $(top_stamps)/eco.hash FORCE
 	$(call hash,$(top_final_inputs),$<)

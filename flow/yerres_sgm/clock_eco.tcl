@@ -15,6 +15,10 @@ source $::env(FLOW_DIR)/yerres_sgm/clock_edits.tcl
 source $::env(FLOW_DIR)/eco_route.tcl
 set block [ord::get_db_block]
 
+# the pixel nets, held since the tree, go to the timing ECO
+source $::env(FLOW_DIR)/yerres_sgm/held_nets.tcl
+hold_nets 0
+
 source $::env(FASTROUTE_TCL)
 foreach inst [$block getInsts] {
   if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {

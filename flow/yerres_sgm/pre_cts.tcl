@@ -120,3 +120,7 @@ puts "clock spine: trunk at y $corridor_y um, channels $channel um, pins at $pin
 set ::env(CTS_ARGS) [list -sink_clustering_enable \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -clk_nets $tree_nets]
+
+# pixel nets held from the repairs until the timing ECO
+source $::env(FLOW_DIR)/yerres_sgm/held_nets.tcl
+hold_nets 1
