@@ -225,7 +225,7 @@ $(top_stamps)/route.hash: $(top_stamps)/grt.hash FORCE
 	$(call hash,$(top_route_inputs),$<)
 $(top_stamps)/eco.hash: $(top_stamps)/route.hash FORCE
 	$(call hash,flow/eco_extract.tcl flow/eco_timing.tcl flow/eco_route.tcl flow/eco_pins.tcl flow/spares.tcl \
-	  flow/yerres_sgm/clock_eco.tcl flow/yerres_sgm/held_nets.tcl \
+	  flow/yerres_sgm/clock_eco.tcl flow/yerres_sgm/held_nets.tcl flow/yerres_sgm/eco_congestion.tcl \
 	  flow/yerres_sgm/clock_edits.tcl flow/yerres_sgm/legalize.tcl flow/yerres_sgm/edge_diodes.tcl,$<)
 $(top_stamps)/final.hash: $(top_stamps)/eco.hash FORCE
 	$(call hash,$(top_final_inputs),$<)
@@ -267,13 +267,13 @@ $(top_stamps)/eco.done: $(top_stamps)/eco.hash $(top_stamps)/route.done
 	$(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/yerres_sgm/clock_eco.tcl RUN_LOG_NAME_STEM=5_4_clock \
 	  ECO_INPUT=5_route_base ECO_OUTPUT=5_route_clock
 	$(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_extract ECO_INPUT=5_route_clock
-	$(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_5_eco \
+	$(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/yerres_sgm/eco_congestion.tcl ECO_SCRIPT=eco_timing.tcl RUN_LOG_NAME_STEM=5_5_eco \
 	  ECO_INPUT=5_route_clock ECO_OUTPUT=5_route_timing ECO_SETUP_MARGIN=0.3 ECO_HOLD_MARGIN=0.1 ECO_ESTIMATE=placement
 	$(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_extract ECO_INPUT=5_route_timing
-	$(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/eco_pins.tcl RUN_LOG_NAME_STEM=5_6_eco \
+	$(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/yerres_sgm/eco_congestion.tcl ECO_SCRIPT=eco_pins.tcl RUN_LOG_NAME_STEM=5_6_eco \
 	  ECO_INPUT=5_route_timing ECO_OUTPUT=5_route_pins
 	$(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_7_extract ECO_INPUT=5_route_pins
-	$(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/eco_pins.tcl RUN_LOG_NAME_STEM=5_7_eco \
+	$(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/yerres_sgm/eco_congestion.tcl ECO_SCRIPT=eco_pins.tcl RUN_LOG_NAME_STEM=5_7_eco \
 	  ECO_INPUT=5_route_pins ECO_OUTPUT=5_route
 	test -f $(top_results)/5_route.odb
 	cp $< $@
