@@ -384,3 +384,25 @@ partition and 284,470 um2 at the top.
      - 0 (sign-off drc passes)
      - 17,505 synthesized
      - 51.3% placed, 56.1% final (top-logic region)
+   * - `release-1.3 <release-1.3.rst>`_
+     - sgm_pair
+     - 33aa7c0
+     - release 1.3: both levels from their sources with an empty build folder, sign-off PASS, release run PASS; 25 antenna diodes from the pin ECO, two pin ECO passes
+     - +0.200 sign-off
+     - 0.00 sign-off
+     - +0.021 sign-off
+     - 0
+     - 0 (sign-off drc passes)
+     - 36,947 synthesized
+     - 54.1% placed, 60.5% final
+   * - `release-1.3 <release-1.3.rst>`_
+     - yerres_sgm
+     - 33ceb8d
+     - release 1.3: from its sources beside the partition; pixel nets held until the timing ECO, whose 16 pixel input buffers became delay cells; sign-off OPEN on crossings (scan chain 7 ends on stage 2 of the core reset's chain to pclk); strict antenna deck: 2 gates at 227 and 240
+     - +0.329 sign-off (+0.099 flat)
+     - 0.00 sign-off
+     - +0.079 sign-off (+0.021 flat)
+     - 0
+     - 0 (sign-off drc passes)
+     - 17,467 synthesized
+     - 51.2% placed, 55.8% final (top-logic region)

@@ -12,24 +12,26 @@ points, deviations and head-wear figures on a 32-bit AXI4-Stream. It is
 configured over APB3 on its own clock, and March C- memory BIST covers all
 twenty SRAM macros.
 
-![yerres_sgm at release 1.2: four partitions on one pitch, then the top-logic region at the east end](doc/images/yerres_sgm_routed.png)
+![yerres_sgm at release 1.3: four partitions on one pitch, then the top-logic region at the east end](doc/images/yerres_sgm_routed.png)
 
-Release 1.2 (commit a9f7fc1, below) was built by one `make signoff` from a
-clean checkout: `sgm_pair` and `yerres_sgm` from their sources to routed,
-filled GDS at full size, the top's GDS merging the partition's own filled
-GDS. `signoff run` reads SIGNOFF PASS at both levels, with `--record` and
-again with `--release`. The kit's antenna deck on the merged GDS, with a
-diode counted only where it is joined at or below the layer judged, passes
-as well, since the flow now puts antenna diodes beside the partitions'
-inputs and the top gates they drive.
+Release 1.3 (below) mends four defects at the ports: short rows, the join
+of a frame to an older set still filling, a `bist_start` edge in the first
+cycle after the core's reset, and the core reset's assertion reaching
+`pclk` flops unsynchronized. Both levels were laid out again from their
+sources to routed, filled GDS at full size, the top's GDS merging the
+partition's own filled GDS. `signoff run` reads SIGNOFF PASS for
+`sgm_pair`, with `--record` and again with `--release`.
 
-The design is **not signed off**, since one of the project's own checks
-misses. Flat timing across the hierarchy passes setup and hold in every
+The design is **not signed off**. At the top, sign-off's crossing check
+misses once: scan chain 7 ends on the second of the four stages that carry
+the core reset to `pclk`, so that stage also drives `scan_out[7]`
+(SIGNOFF OPEN, the row in `signoff/pending`). Among the project's own
+checks, flat timing across the hierarchy passes setup and hold in every
 mode and corner, but the partitions' clock arrival misses the 0.15 ns of
-the specification at the fast corner: `u_pair3` sees the clock 0.185 ns
-before the top's registers. Four different attempts have missed this
-target. It stands in `signoff/pending` and under Open items with its
-cause. The RTL is frozen (below). The partition's layout is shown in
+the specification at the fast corner: `u_pair3` sees the clock 0.215 ns
+before the top's registers. Four different attempts have missed that
+target. Both stand in `signoff/pending` and under Open items with their
+causes. The partition's layout is shown in
 [doc/images/sgm_pair_routed.png](doc/images/sgm_pair_routed.png).
 
 ## RTL freeze and outline
@@ -47,42 +49,49 @@ Physical plan, Outline at RTL freeze):
 | Channels | 40.32 um |
 
 From here on an RTL change needs a reason from a report, a review finding or
-a failing test.
+a failing test. Release 1.3 changes the pixel input, the stripe picker, the
+set manager, the BIST pin's synchronizer and the register file's reset
+crossing, so that they follow the specification as it now stands (Pixel
+input, Stripe picker, Chain interface, Frame sets and profile banks, Memory
+BIST, Register file and access handshake); each change has a bench run that
+fails on the RTL of release 1.2. The outline is still the one frozen at
+0c5c51b.
 
 ## Targets and measured results
 
-Measured figures after routing come from the build of release 1.2 (one
-`make signoff` from a clean checkout of commit a9f7fc1). Figures before
-the clock tree use ideal clocks and placement parasitics and are estimates.
-Runs are described in [runs/README.rst](runs/README.rst).
+Measured figures after routing come from the build of release 1.3 (run
+record release-1.3). Figures before the clock tree use ideal clocks and
+placement parasitics and are estimates. Runs are described in
+[runs/README.rst](runs/README.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup, every mode and corner | 8.680 ns, 5% OCV, 0.26 ns | `sgm_pair` +0.083 ns at slow; `yerres_sgm` +0.505 ns at slow (sign-off, partitions by their views); +0.125 ns flat | release 1.2 |
-| Hold, every corner | 0.05 ns uncertainty | `sgm_pair` +0.079 ns; `yerres_sgm` +0.096 ns (sign-off); +0.095 ns flat | release 1.2 |
-| Clock arrival, partitions against the top | within 0.15 ns at every corner | -0.135 to +0.122 ns at slow, -0.185 to -0.041 ns at fast (`u_pair3` at fast over 0.15) (flat timing) | release 1.2 |
-| Port skew, partition | 0.5 ns | 0.432 ns | release 1.2 |
-| Profiles per second per pair | at least 1,700 | 1,731 (bench `workload`, RTL) | release 1.2 |
-| Partition cells | 34,000 expected (the limits' `cells`); sign-off's bar is 1.5 times that, 51,000 | 37,030 after synthesis (sign-off figure synth_cells; `DISPARITIES` = 24) | release 1.2 |
-| Top cells | 26,000 expected (the limits' `cells`); sign-off's bar is 1.5 times that, 39,000 | 17,505 after synthesis (sign-off figure synth_cells) | release 1.2 |
-| Utilization, placed | 54% partition, 52% top logic | 54.2%, 51.3% in the outline frozen at 53.9% and 51.6% | release 1.2 |
-| Utilization, final | reported beside the placed figure | `sgm_pair` 61.0%; top-logic region 56.1% | release 1.2 |
-| Outline | 7:1 strip, channels at most 50 um | 7923.04 x 1103.76 um (7.18:1), 40.32 um channels, as frozen | release 1.2 |
-| Routing overflow, router DRC | none | no overflow without `-allow_congestion` and 0 router violations at both levels, after the ECOs too | release 1.2 |
-| Antenna | none | sign-off's check passes at both levels; on the merged GDS the kit's deck, with a diode counted only where joined at or below the layer, finds no gate over its ratio (19 gates up to 2,151 in release 1.1) | release 1.2 |
-| Spares within 150 um of every cell | about 1% of cell area | `sgm_pair` 1.01% of cell area, 136.9 um at worst; top 1.22%, 141.5 um at worst | release 1.2 |
-| Decap or fill in every free site | 100% | 100% at both levels | release 1.2 |
-| Power at peak (all four pairs streaming while a set drains) |  | `sgm_pair` 78.1 mW in the window of bench `workload`; `yerres_sgm` 332.1 mW (each partition counted at its own run's 78.1 mW, an estimate) | release 1.2 |
-| Static IR drop at peak | 0.6% partition, 1.0% top | `sgm_pair` 0.074% VDD, 0.066% VSS; `yerres_sgm` 0.39% VDD, 0.42% VSS at six TopMetal2 taps per rail | release 1.2 |
-| Capacitance, slew, fanout | Liberty limits | `sgm_pair` passes (worst capacitance `_43460_/Y` 289.4 fF against 300 at slow, worst slew `A_DIN[37]` 0.558 ns against 0.595); `yerres_sgm` passes | release 1.2 |
-| Parasitics of every routed net | complete | passes at both levels; every loaded net of the top is read whole | release 1.2 |
-| DRC, LVS | clean | `sgm_pair` DRC and LVS pass on its filled GDS; top DRC (main rules; sign-off runs the kit's extra rules only below 10,000 cells) and LVS pass on the merged, filled GDS with the partition taken from its own run | release 1.2 |
-| Scan shift through every chain | passes | `sgm_pair` 8 chains of 565 to 571 flops, 0 errors; top chains 0 to 7 through the four partitions, 0 errors | release 1.2 |
-| Four-state reset, BIST on the final netlists | pass | four-state reset passes; March C- passes fault-free and with one stuck cell in each of the 20 macros, exactly that macro failing, from APB and from the pin (`bist_done` after 5,143 and 5,138 cycles) | release 1.2 |
-| Gate simulation | every run passes | `sgm_pair` passes; `yerres_sgm` passes | release 1.2 |
-| RTL against the final netlist | proved | `sgm_pair` passes, with 59 of 15,386 compare points (`u_winner.best_index` and others) resting on 20,000 random cycles rather than a proof; `yerres_sgm` passes, with 4 of 11,575 (`u_registration.wear` bits) resting on random cycles | release 1.2 |
-| Bench coverage, lines and branches | 90% | `sgm_pair` 98.8% and 98.9% by the top-level bench alone; `yerres_sgm` 98.7% and 98.2% by the top-level bench alone | release 1.2 |
-| Mutants caught, all and control | 85% and 70% | `sgm_pair` 30 of 30 and 18 of 20 by the top-level bench alone, which a release counts (30 and 20 of 20 with the extra benches); `yerres_sgm` 27 of 30 and 20 of 20 (27 of 30 and 17 of 20 by the top-level bench alone) | release 1.2 |
+| Core clock, setup, every mode and corner | 8.680 ns, 5% OCV, 0.26 ns | `sgm_pair` +0.200 ns at slow; `yerres_sgm` +0.329 ns at slow (sign-off, partitions by their views); +0.099 ns flat | release 1.3 |
+| Hold, every corner | 0.05 ns uncertainty | `sgm_pair` +0.021 ns; `yerres_sgm` +0.079 ns (sign-off); +0.021 ns flat | release 1.3 |
+| Clock arrival, partitions against the top | within 0.15 ns at every corner | -0.068 to +0.135 ns at slow, -0.215 to -0.037 ns at fast (`u_pair3` at fast over 0.15) (flat timing) | release 1.3 |
+| Clock-domain crossings | every crossing through a listed synchronizer | `sgm_pair` passes; `yerres_sgm` misses one: scan chain 7 ends on stage 2 of the core reset's four-stage chain to `pclk` (sign-off's crossing check) | release 1.3 |
+| Port skew, partition | 0.5 ns | 0.347 ns | release 1.3 |
+| Profiles per second per pair | at least 1,700 | 1,731 (bench `workload`, RTL) | release 1.3 |
+| Partition cells | 34,000 expected (the limits' `cells`); sign-off's bar is 1.5 times that, 51,000 | 36,947 after synthesis (sign-off figure synth_cells; `DISPARITIES` = 24) | release 1.3 |
+| Top cells | 26,000 expected (the limits' `cells`); sign-off's bar is 1.5 times that, 39,000 | 17,467 after synthesis (sign-off figure synth_cells) | release 1.3 |
+| Utilization, placed | 54% partition, 52% top logic | 54.1%, 51.2% in the outline frozen at 53.9% and 51.6% | release 1.3 |
+| Utilization, final | reported beside the placed figure | `sgm_pair` 60.5%; top-logic region 55.8% | release 1.3 |
+| Outline | 7:1 strip, channels at most 50 um | 7923.04 x 1103.76 um (7.18:1), 40.32 um channels, as frozen | release 1.3 |
+| Routing overflow, router DRC | none | no global-routing overflow at either level; the top's routed ECOs route incrementally with overflow allowed (11 in the strip above `u_pair0` after its timing ECO), and 0 router violations remain at both levels | release 1.3 |
+| Antenna | none | sign-off's check passes at both levels; on the merged GDS the kit's deck, with a diode counted only where joined at or below the layer, finds two gates over the ratio of 200, at 227 and 240, on nets across a partition's edge (none in release 1.2) | release 1.3 |
+| Spares within 150 um of every cell | about 1% of cell area | `sgm_pair` 1.05% of cell area, 134.6 um at worst; top 1.29%, 142.0 um at worst | release 1.3 |
+| Decap or fill in every free site | 100% | 100% at both levels | release 1.3 |
+| Power at peak (all four pairs streaming while a set drains) |  | `sgm_pair` 77.9 mW in the window of bench `workload`; `yerres_sgm` 330.1 mW (each partition counted at its own run's 77.86 mW, an estimate) | release 1.3 |
+| Static IR drop at peak | 0.6% partition, 1.0% top | `sgm_pair` 0.185% VDD, 0.059% VSS; `yerres_sgm` 0.39% VDD, 0.42% VSS at six TopMetal2 taps per rail | release 1.3 |
+| Capacitance, slew, fanout | Liberty limits | `sgm_pair` passes (worst capacitance `place13545/X` 275.8 fF against 300 at slow, worst slew `A_DIN[55]` 0.541 ns against 0.595); `yerres_sgm` passes | release 1.3 |
+| Parasitics of every routed net | complete | passes at both levels; every loaded net of the top is read whole | release 1.3 |
+| DRC, LVS | clean | `sgm_pair` DRC and LVS pass on its filled GDS; top DRC (main rules; sign-off runs the kit's extra rules only below 10,000 cells) and LVS pass on the merged, filled GDS with the partition taken from its own run | release 1.3 |
+| Scan shift through every chain | passes | `sgm_pair` 8 chains of 565 to 568 flops, 0 errors; top chains 0 to 7 through the four partitions, 0 errors | release 1.3 |
+| Four-state reset, BIST on the final netlists | pass | four-state reset passes; March C- passes fault-free and with one stuck cell in each of the 20 macros, exactly that macro failing, from APB and from the pin (`bist_done` after 5,143 and 5,138 cycles) | release 1.3 |
+| Gate simulation | every run passes | `sgm_pair` passes; `yerres_sgm` passes | release 1.3 |
+| RTL against the final netlist | proved | `sgm_pair` passes, with 60 of 15,305 compare points (`u_winner.best_index` and others) resting on 20,000 random cycles rather than a proof; `yerres_sgm` passes, with 4 of 11,581 (`u_registration.wear` bits) resting on random cycles | release 1.3 |
+| Bench coverage, lines and branches | 90% | `sgm_pair` 99.7% and 99.4% by the top-level bench alone; `yerres_sgm` 99.5% and 98.7% by the top-level bench alone | release 1.3 |
+| Mutants caught, all and control | 85% and 70% | `sgm_pair` 30 of 30 and 19 of 20 by the top-level bench alone, which a release counts (30 and 20 of 20 with the extra benches); `yerres_sgm` 28 of 30 and 20 of 20 (28 of 30 and 17 of 20 by the top-level bench alone) | release 1.3 |
 
 `DISPARITIES` is 24 rather than the planned 32: at 32 the partition had
 46,550 cells after synthesis, and 24 is the accepted value nearest the plan
@@ -138,6 +147,7 @@ empty `HOME`, all ended `12 passed, 0 failed`:
 | 03785dc | 7, 4, 4 (default) | idle | 648 s |
 | 088c918 | 7, 4, 4 (default) | idle | 615 s |
 | ffa5275 | 3, 2, 2, lowest priority | shared with a layout build | 892 s |
+| 4751910 | 3, 2, 2, lowest priority | shared with the release 1.3 build | 745 s |
 
 Both levels' function runs use the top-level bench `yerres_sgm_tb` (the
 partition is tested where it stands, as `dut.u_pair0` to `dut.u_pair3`) and
@@ -151,12 +161,13 @@ to word 2 that only the descending elements of March C- find (`coupling`),
 and BIST from the pin in the first cycle after the core's reset, which also
 checks that no partition takes its BIST port before the 16-cycle command
 hold-off has passed (`start`). Extra benches count for coverage and mutants
-but not at a release.
+but not at a release. The figures below come from `signoff run --only
+lock,design,bench,coverage,mutants` at each level on the RTL of release 1.3.
 
 | Level | Coverage, lines and branches | Mutants caught, all | Mutants caught, control |
 |---|---|---|---|
-| `sgm_pair` | 100.0% and 99.7% (98.8% and 98.9% by `yerres_sgm_tb` alone) | 30 of 30 (30 by `yerres_sgm_tb` alone) | 20 of 20 (18) |
-| `yerres_sgm` | 98.8% and 98.3% (98.7% and 98.2% by `yerres_sgm_tb` alone) | 27 of 30 (27) | 20 of 20 (17) |
+| `sgm_pair` | 100.0% and 99.7% (99.7% and 99.4% by `yerres_sgm_tb` alone) | 30 of 30 (30 by `yerres_sgm_tb` alone) | 20 of 20 (19) |
+| `yerres_sgm` | 99.6% and 98.8% (99.5% and 98.7% by `yerres_sgm_tb` alone) | 28 of 30 (28) | 20 of 20 (17) |
 
 The two survivors at the top are `u_access_crossing.acknowledge` without
 its reset and `engine_en == 0` stuck at 1 in the profile engine's
@@ -176,7 +187,7 @@ step still counts them as survivors.
 | `make pair-views` | the hand-off set in `build/views`: LEF, one Liberty view per corner (each in a session of its own), GDS, netlist, SPEF, mean clock latency per corner |
 | `make pair-fill` | the partition's filled GDS, clear of what the top draws over it; its sign-off judges it and the top merges it |
 | `make pair-scan`, `pair-picture`, `top-picture` | scan shift simulation; layout pictures |
-| `make top-synth` to `top-final`, `top-fill` | `yerres_sgm` stages in `build/yerres_sgm`, on the views in `build/views`, to the merged GDS, filled outside the partitions; antenna diodes beside the partitions' inputs and the top gates they drive go in after global placement, and the pin ECO adds those that later cells need |
+| `make top-synth` to `top-final`, `top-fill` | `yerres_sgm` stages in `build/yerres_sgm`, on the views in `build/views`, to the merged GDS, filled outside the partitions; antenna diodes beside the partitions' inputs and the top gates they drive go in after global placement, and the pin ECO adds those that later cells need; the nets from the pixel ports to the partitions are held from the tree's repair to the clock ECO, and the timing ECO repairs their hold on the routed, balanced clock |
 | `make signoff` | every level from its sources to a filled GDS, then `scripts/signoff_all.sh`: `signoff run` of both levels, flat timing, scan shift of both levels, four-state reset and BIST fault injection on the final netlists, layout targets placed and final, spare and fill checks, the strict antenna deck on the merged GDS; prints where each stands |
 | `make pair-report`, `top-report` | placed timing, utilization and congestion |
 | `make views` | the block's hand-off set in `build/block_views` from the top's final database and the partition's routed views (table below) |
@@ -212,32 +223,30 @@ everything that is generated.
 | `doc` | specification, interface, design review |
 | `runs` | run table and records |
 
-## Release 1.2
+## Release 1.3
 
 | Item | Value |
 |---|---|
-| Tag | `v1.2` |
-| Commit built | a9f7fc1; the commits from there up to the tag change documents, run records, the pictures and `signoff/pending` |
-| Build | one `make signoff` in a fresh clone with an empty `build` folder: 170 min to both filled GDS, 270 min in all |
+| Commit built | 33aa7c0 for `sgm_pair`; the top's layout with the flow of 33ceb8d, whose three changes to the top's scripts came in during the build (run record) |
+| Build | both levels from their sources with an empty `build` folder: `sgm_pair` 100 min to its filled GDS and views; the top's ECO stages after the clock ECO ran by hand in the Makefile's order, then `make top` to the merged, filled GDS |
 | `signoff run signoff/sgm_pair.toml --release` | SIGNOFF PASS, 30 groups |
-| `signoff run signoff/yerres_sgm.toml --release` | SIGNOFF PASS, 31 groups |
-| Own checks | scan shift of both levels, four-state reset, BIST fault injection, layout targets, spare and fill checks of both levels, the antenna deck on the merged GDS (`scripts/antenna_strict.sh`): pass; flat timing (clock arrival at fast): fail |
-| Record | [runs/release-1.2.rst](runs/release-1.2.rst); the worst flat paths and the clock arrivals are in [runs/release-1.2-paths.txt](runs/release-1.2-paths.txt) |
+| `signoff run signoff/yerres_sgm.toml --record` | SIGNOFF OPEN: crossings (scan chain 7 ends on stage 2 of the core reset's chain to `pclk`), listed in `signoff/pending`; every other group passes |
+| `signoff run signoff/yerres_sgm.toml --release` | not run, since the record run is not a pass |
+| Own checks | scan shift of both levels, four-state reset, BIST fault injection, layout targets, spare and fill checks of both levels: pass; flat timing (clock arrival at fast): fail; the antenna deck on the merged GDS (`scripts/antenna_strict.sh`): fail, two gates at 227 and 240 |
+| Record | [runs/release-1.3.rst](runs/release-1.3.rst); the worst flat paths and the clock arrivals are in [runs/release-1.3-paths.txt](runs/release-1.3-paths.txt) |
 
-Release 1.1 (tag `v1.1`, commit 8334e50, [runs/release-1.1.rst](runs/release-1.1.rst))
-also missed the antenna deck on the merged GDS: 19 gates over the ratio of
-200 on nets across a partition's edge, up to 2,151 at top delay cells fed
-from `u_pair3`'s command outputs. The partition's abstract states no gate
-or diffusion area, so the flow's antenna repair and sign-off's antenna
-check see only the top's part of such a net. Since release 1.2 the top
-puts an `sg13g2_antennanp` beside every partition input and every top gate
-that a partition drives, on nets whose pins span 40 um or more, after
-global placement, and the pin ECO tops them up at both levels and puts a
-diode beside each gate over 90% of a cumulative limit, or over 50% on an
-input port's net (runs top-route-12 and release 1.2). Release 1.0 (tag
-`v1.0`, commit bbde4a9, [runs/release-1.0.rst](runs/release-1.0.rst)) also
-missed the top's spare check and had no Metal5 straps in the channels,
-both closed at release 1.1.
+Earlier ECO scripts and patches: none that this layout no longer uses;
+every script of the layout flow runs in it.
+
+Release 1.2 (tag `v1.2`, commit a9f7fc1, [runs/release-1.2.rst](runs/release-1.2.rst))
+was signed off by `signoff run` at both levels and passed the antenna
+deck on the merged GDS; its flat timing missed the clock arrival at fast
+(`u_pair3` at -0.185 ns). Release 1.1 (tag `v1.1`, commit 8334e50,
+[runs/release-1.1.rst](runs/release-1.1.rst)) missed the antenna deck
+on the merged GDS (19 gates over 200, up to 2,151), and release 1.0 (tag
+`v1.0`, commit bbde4a9, [runs/release-1.0.rst](runs/release-1.0.rst))
+also missed the top's spare check and had no Metal5 straps in the
+channels.
 
 ## Open items
 
@@ -245,9 +254,18 @@ Each miss of a sign-off run is listed in `signoff/pending` with its figure,
 and so is each miss of the project's own checks (under a key without a
 colon).
 
-- Clock arrival (R10): the partitions see the clock -0.135 to +0.122 ns
-  from the top's registers at slow and -0.185 to -0.041 ns at fast (flat
-  timing, release 1.2), against 0.15. Their order reverses between the
+- Crossings at the top: scan chain 7 ends on
+  `u_access_crossing.u_core_reset_view.stage2`, the second of the four
+  stages that carry the core reset to `pclk`, so that stage also drives
+  `scan_out[7]` (sign-off's crossing check, release 1.3). The stitcher in
+  `flow/yerres_sgm/scan_chains.tcl` bars a chain from ending on a first
+  stage or on a flop whose single load is another flop's data input; this
+  stage also feeds the synchronizer's reset logic. Barring every stage of a
+  listed crossing but the last needs the top laid out again from
+  placement, which was not done in release 1.3.
+- Clock arrival (R10): the partitions see the clock -0.068 to +0.135 ns
+  from the top's registers at slow and -0.215 to -0.037 ns at fast (flat
+  timing, release 1.3), against 0.15. Their order reverses between the
   corners: the clock reaches `u_pair0` over three trunk hops of 1,676 um,
   mostly wire delay, and `u_pair3` over none, and the trims that make up the
   difference are cells, which slow down more than wire from fast to slow.
@@ -255,7 +273,7 @@ colon).
   trial route, a wide trunk rule, the routed clock ECO, and the clock ECO on
   corrected views in top-route-7) have missed it. The best figure is
   `u_pair3` at -0.157 ns at fast, in top-route-12, a build not from a clean
-  checkout. Flat hold passes with +0.095 ns. Matched branches with equal
+  checkout. Flat hold passes with +0.021 ns. Matched branches with equal
   buffer counts and equal wire from a common point were not built. By the floorplan (reasoning, not a run):
   buffers stand only in the channels and the top-logic region, and a
   partition is crossed only in its Metal5 corridor, so each hop across a
@@ -263,23 +281,30 @@ colon).
   at a time. Equal wire would need up to three extra pitch-long hops for
   `u_pair3` inside the top-logic region (1,161 x 1,089 um), which a chain
   of such hops that ends back at the channel does not fit.
-- Sign-off's antenna check at the top notes that the inputs of `sgm_pair`
-  are not checked, since the partition's LEF, which the top's flow and
-  sign-off read, carries no `ANTENNAGATEAREA`. The strict deck on the
-  merged GDS (`scripts/antenna_strict.sh`) reads the partition's gates in
-  all four copies and stands in for that part. The block LEF of `make
-  views` does carry antenna areas, but the partition's abstract does not
-  yet.
-- The trial route that the clock balance and the repair after global
-  routing time against takes one trunk hop through the north strip, while
-  the detailed route takes the corridor. The repair then pads `u_pair0`'s
-  pixel inputs against a clock that the trial route makes late: 118 hold
-  buffers in top-route-11 and release 1.1, which stay in the layout (not
-  counted again in release 1.2).
+- Antennas across the partitions' edges: the kit's deck on the merged GDS,
+  with a diode counted only where it is joined at or below the layer
+  judged (`scripts/antenna_strict.sh`), finds two gates over the ratio of
+  200 in release 1.3: the top's output buffer of `scan_out[3]`, fed from
+  `u_pair3`'s `scan_out[7]`, at 240, and a gate of `u_pair0` at 227.
+  Sign-off's own antenna check passes, but notes that the inputs of
+  `sgm_pair` are not checked, since the partition's LEF, which the top's
+  flow and sign-off read, carries no `ANTENNAGATEAREA`; the pin ECO reads
+  only the top's part of such a net. The block LEF of `make views` does
+  carry antenna areas, but the partition's abstract does not yet.
+- The repair after the tree times against a trial route that leaves the
+  partitions' clock pins up to 1.6 ns from the balance that the clock ECO
+  draws on the routed wires. Padding the pixel inputs for it overflowed
+  the north strip in release 1.3 (505 delay cells), so the nets from the
+  pixel ports to the partitions are held until the timing ECO, which turns
+  an input buffer into a delay cell where a pixel input misses hold. The
+  trial route itself is not fixed. The top's routed ECOs route
+  incrementally with overflow allowed (11 overflows in the strip above
+  `u_pair0` after the timing ECO of release 1.3), and sign-off's routing
+  check judges what the detailed router leaves.
 - Two mutants at the top survive sign-off's benches. Each is proved
   equivalent by `tests/checks/mutant_proofs.sh` under the assumptions listed
   in doc/verification.rst: `test_mode` low for the access crossing, and a
   structural step from the compared signals to every output.
 - Equivalence of RTL and final netlist rests on random simulation for a
-  few compare points (59 in the partition, 4 at the top), which sign-off's
+  few compare points (60 in the partition, 4 at the top, release 1.3), which sign-off's
   proof leaves undecided.
