@@ -187,7 +187,7 @@ step still counts them as survivors.
 | `make pair-views` | the hand-off set in `build/views`: LEF, one Liberty view per corner (each in a session of its own), GDS, netlist, SPEF, mean clock latency per corner |
 | `make pair-fill` | the partition's filled GDS, clear of what the top draws over it; its sign-off judges it and the top merges it |
 | `make pair-scan`, `pair-picture`, `top-picture` | scan shift simulation; layout pictures |
-| `make top-synth` to `top-final`, `top-fill` | `yerres_sgm` stages in `build/yerres_sgm`, on the views in `build/views`, to the merged GDS, filled outside the partitions; antenna diodes beside the partitions' inputs and the top gates they drive go in after global placement, and the pin ECO adds those that later cells need; the nets from the pixel ports to the partitions are held from the tree's repair to the clock ECO, and the timing ECO repairs their hold on the routed, balanced clock |
+| `make top-synth` to `top-final`, `top-fill` | `yerres_sgm` stages in `build/yerres_sgm`, on the views in `build/views`, to the merged GDS, filled outside the partitions; antenna diodes beside the partitions' inputs and the top gates they drive go in after global placement, and the pin ECO adds those that later cells need; the nets from the pixel ports to the partitions are held from the tree's repair through the timing ECO, which turns a pixel input buffer into a delay cell where its input misses hold on the routed, balanced clock; the routed ECOs' incremental routes and antenna repairs accept overflow (`flow/yerres_sgm/eco_congestion.tcl`) |
 | `make signoff` | every level from its sources to a filled GDS, then `scripts/signoff_all.sh`: `signoff run` of both levels, flat timing, scan shift of both levels, four-state reset and BIST fault injection on the final netlists, layout targets placed and final, spare and fill checks, the strict antenna deck on the merged GDS; prints where each stands |
 | `make pair-report`, `top-report` | placed timing, utilization and congestion |
 | `make views` | the block's hand-off set in `build/block_views` from the top's final database and the partition's routed views (table below) |
