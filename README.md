@@ -148,6 +148,7 @@ empty `HOME`, all ended `12 passed, 0 failed`:
 | 088c918 | 7, 4, 4 (default) | idle | 615 s |
 | ffa5275 | 3, 2, 2, lowest priority | shared with a layout build | 892 s |
 | 4751910 | 3, 2, 2, lowest priority | shared with the release 1.3 build | 745 s |
+| bcf6964 | 7, 4, 4 (default) | idle | 582 s |
 
 Both levels' function runs use the top-level bench `yerres_sgm_tb` (the
 partition is tested where it stands, as `dut.u_pair0` to `dut.u_pair3`) and
