@@ -6,12 +6,15 @@
 # judged, found such gates up to a ratio of 2,151 (release 1.1). Each
 # signal net across an edge gets an sg13g2_antennanp beside every
 # partition input on it and, where a partition drives it, beside every top
-# gate that it feeds. Clock nets keep the tree's own wiring. A net whose
-# pins lie within 40 um of each other has too little top wire to need one:
-# the pixel inputs' diodes crowded their port buffers in the north strip,
-# and global routing was left with 10 overflows there. A site that already
-# has a diode of its net within reach gets none, so the ECO adds only what
-# cells placed since need.
+# gate that it feeds. Clock nets keep the tree's own wiring. A net that the
+# top drives and whose pins lie within 40 um of each other has too little
+# top wire to need one: the pixel inputs' diodes crowded their port buffers
+# in the north strip, and global routing was left with 10 overflows there.
+# A net that a partition drives gets them however short, since the wire
+# behind the driver lies inside the partition: 33 um of top wire from
+# u_pair3's scan_out[7] to its port buffer read 240 (release 1.3). A site
+# that already has a diode of its net within reach gets none, so the ECO
+# adds only what cells placed since need.
 set ::edge_diode_partitions {sgm_pair}
 set ::edge_diode_reach 20.0
 set ::edge_diode_span 40.0
@@ -68,10 +71,6 @@ proc edge_diodes {} {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
       continue
     }
-    set span [$net getTermBBox]
-    if {[$span dx] + [$span dy] < [ord::microns_to_dbu $::edge_diode_span]} {
-      continue
-    }
     set partition_inputs {}
     set partition_drives 0
     set top_gates {}
@@ -86,6 +85,10 @@ proc edge_diodes {} {
       } elseif {[$iterm isInputSignal] && ![$cell isBlock] && [$cell getType] ne "CORE_ANTENNACELL"} {
         lappend top_gates $iterm
       }
+    }
+    set span [$net getTermBBox]
+    if {!$partition_drives && [$span dx] + [$span dy] < [ord::microns_to_dbu $::edge_diode_span]} {
+      continue
     }
     set sites $partition_inputs
     if {$partition_drives} {

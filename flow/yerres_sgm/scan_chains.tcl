@@ -85,13 +85,46 @@ proc scan_loads {net depth} {
   return $loads
 }
 
-# A chain may not end on a flop that drives a port already, nor on a
-# synchronizer's first stage. Stages that reset to 1 lose their names in
-# synthesis, so a flop whose only load is another flop's data input counts
-# as a first stage too.
+# whether a net reaches a synchronizer's first stage through logic
+proc scan_feeds_first_stage {net depth} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SCD"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[$inst findITerm CLK] ne "NULL"} {
+      if {[[$iterm getMTerm] getName] eq "D" && [string match *stage1* [$inst getName]]} {
+        return 1
+      }
+      continue
+    }
+    if {$depth > 0} {
+      foreach output [scan_signal_pins $inst isOutputSignal] {
+        if {[$output getNet] ne "NULL" && [scan_feeds_first_stage [$output getNet] [expr {$depth - 1}]]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# A chain may not end on a flop that drives a port already, nor on any
+# stage of a synchronizer but its last. Stages that reset to 1 lose their
+# names in synthesis, so a flop whose only load is another flop's data
+# input counts as a first stage too. A stage that reaches a later
+# synchronizer's first stage through logic, as the core reset's view does
+# its two-flop synchronizer through the test bypass, is an inner stage of
+# one crossing.
 proc scan_end_allowed {inst} {
   set output [[$inst findITerm Q] getNet]
   if {[string match *stage1 [$output getName]]} {
+    return 0
+  }
+  if {[scan_feeds_first_stage $output 3]} {
     return 0
   }
   set loads [scan_loads $output 2]
