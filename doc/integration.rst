@@ -11,9 +11,11 @@ pins as described here. Ports, registers and word formats are in the
 interface description, and the function in the specification.
 
 Figures name the run that made them. Both levels read SIGNOFF PASS at
-release 1.2 (commit a9f7fc1, one build from a clean checkout), and one of
-the project's own checks misses (Open items below), so the block is not
-signed off.
+release 1.3 (the partition from 33aa7c0, the top laid out again from
+placement with the flow of 49cad74). Two of the project's own checks miss
+(Open items below), one of them a target of the specification (the
+partitions' clock arrival), so the block does not meet its specification
+in full.
 
 Hand-off views
 --------------
@@ -135,14 +137,14 @@ straps.
      - Value
      - Run
    * - power at peak (all four pairs in mid-frame while a set drains)
-     - 332.1 mW
-     - release 1.2, sign-off
+     - 330.5 mW
+     - release 1.3, sign-off
    * - current at peak, at 1.20 V
-     - 277 mA
-     - release 1.2, power over the typical supply
+     - 275 mA
+     - release 1.3, power over the typical supply
    * - static drop at peak, top level
-     - 4.7 mV (0.39%) on VDD, 5.0 mV (0.42%) on VSS
-     - release 1.2, sign-off
+     - 4.5 mV (0.38%) on VDD, 5.1 mV (0.42%) on VSS
+     - release 1.3, sign-off
 
 Clocks
 ------
@@ -182,17 +184,17 @@ clock, with 5% on-chip variation on cells and wires.
      - ``pclk`` mean register arrival (ns)
      - Run
    * - slow (1.08 V, 125 C)
-     - 7.197
-     - 0.858
-     - release 1.2
+     - 6.964
+     - 0.864
+     - release 1.3
    * - typical (1.20 V, 25 C)
-     - 4.801
-     - 0.549
-     - release 1.2
+     - 4.618
+     - 0.552
+     - release 1.3
    * - fast (1.32 V, -40 C)
-     - 3.469
-     - 0.372
-     - release 1.2
+     - 3.331
+     - 0.374
+     - release 1.3
 
 These are the figures of ``make views`` on the final layout (files
 ``yerres_sgm_CORNER.latency``). The timing views' clock-tree arcs are not an
@@ -200,8 +202,8 @@ insertion delay to balance to, since on the layout of top-route-6 the slow view 
 6.142 ns as its minimum clock-tree path and 3.777 ns as its maximum.
 
 The partitions' mean register arrivals lie within 0.15 ns of the top's
-except for ``u_pair3`` at fast (0.185 ns early): -0.135 to +0.122 ns at
-slow and -0.185 to -0.041 ns at fast (release 1.2, flat timing of the top
+except for ``u_pair3`` at fast (0.160 ns early): -0.144 to +0.101 ns at
+slow and -0.160 to -0.019 ns at fast (release 1.3, flat timing of the top
 with its four partitions, ``scripts/flat_timing.sh``). Setup and hold
 across the hierarchy pass in every mode at both corners in the same run.
 
@@ -317,18 +319,18 @@ mixes the two clocks, so no chain has a lockup latch.
      - ``scan_in[k]`` west through partition chain k of ``u_pair3`` to
        ``u_pair0``, back east through partition chain k + 4 of ``u_pair0``
        to ``u_pair3``, to ``scan_out[k]``
-     - 4,544, 4,560, 4,568 and 4,564
-     - release 1.2, shift simulation of the final netlists
+     - 4,532, 4,528, 4,528 and 4,540
+     - release 1.3, shift simulation of the final netlists
    * - 4 to 6
      - ``clk``
      - the top's ``clk`` flops in equal shares
      - 1,126, 1,128 and 1,128
-     - release 1.2, shift simulation of the final netlists
+     - release 1.3, shift simulation of the final netlists
    * - 7
      - ``pclk``
      - the top's ``pclk`` flops
-     - 93
-     - release 1.2, shift simulation of the final netlists
+     - 95
+     - release 1.3, shift simulation of the final netlists
 
 The chains are stitched by location after global placement
 (``flow/yerres_sgm/scan_chains.tcl`` and ``flow/sgm_pair/scan_chains.tcl``),
@@ -413,7 +415,7 @@ takes the ``CTRL`` write, and 5,136 cycles after the first edge that samples
 second after the pin rises, and a pin start that meets a ``TABLE_DATA``
 access waits up to 6 more cycles for it to end. The BIST fault injection
 (``tests/checks/bist_faults.sh``, also ``make bist-netlist``) found the same
-in every case on the final netlists of release 1.2 and on the RTL. It counts
+in every case on the final netlists of release 1.3 and on the RTL. It counts
 from the write's setup phase and from the pin's rise up to the first edge
 that samples ``bist_done`` high, and so reports 5,143 and 5,138. BIST is
 timed in mode
@@ -430,8 +432,8 @@ Power
      - Run
    * - peak: all four pairs streaming while a set drains at full rate
        (the window of bench run ``workload`` from row 16 of frame 2)
-     - 332.1 mW
-     - release 1.2, sign-off
+     - 330.5 mW
+     - release 1.3, sign-off
    * - sustained: four frames per pair at the minimum periods, stream ready
        three cycles in four (bench run ``workload``)
      - 280.3 mW
@@ -439,15 +441,15 @@ Power
 
 Both figures come from sign-off's power analysis of the top with each
 partition counted at its own run's figure, so they are estimates for the
-partitions' share. The partition alone draws 78.1 mW in the peak window,
-with a static drop of 0.074% on VDD and 0.066% on VSS inside it
-(release 1.2, the partition's sign-off).
+partitions' share. The partition alone draws 77.9 mW in the peak window,
+with a static drop of 0.185% on VDD and 0.059% on VSS inside it
+(release 1.3, the partition's sign-off).
 
 Open items
 ----------
 
-Both levels read SIGNOFF PASS. One of the project's own checks misses,
-and it is listed in ``signoff/pending`` with its figure and run.
+Both levels read SIGNOFF PASS. Two of the project's own checks miss, and
+each is listed in ``signoff/pending`` with its figure and run.
 
 .. list-table::
    :header-rows: 1
@@ -456,14 +458,21 @@ and it is listed in ``signoff/pending`` with its figure and run.
      - Figure
      - Run
    * - clock arrival (flat timing)
-     - ``u_pair3`` 0.185 ns early at fast against the top's registers,
+     - ``u_pair3`` 0.160 ns early at fast against the top's registers,
        0.15 ns allowed; setup and hold across the hierarchy pass in every
        mode and corner
-     - release 1.2
+     - release 1.3
+   * - antenna deck on the merged GDS, a diode counted only where it is
+       joined at or below the layer judged
+     - two gates inside SRAMs over the ratio of 200: 227 behind
+       ``A_BIST_ADDR[5]`` of a partition's first T2B SRAM (Metal2 and
+       above), 239 behind ``A_BIST_MEN`` of the top's range SRAM (Metal4
+       and above)
+     - release 1.3
 
 The kit's antenna deck on the merged GDS, with a diode counted only where
 it is joined at or below the layer judged (``scripts/antenna_strict.sh``),
-passes at release 1.2. Release 1.1 had 19 gates over the ratio of 200 on
+passed at release 1.2. Release 1.1 had 19 gates over the ratio of 200 on
 nets across a partition's edge. The abstract that ``make views`` writes
 states each signal pin's gate and diffusion areas and partial metal and
 cut areas, so the chip's antenna check can judge the nets across the

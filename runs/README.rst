@@ -398,7 +398,7 @@ partition and 284,470 um2 at the top.
    * - `release-1.3 <release-1.3.rst>`_
      - yerres_sgm
      - 33ceb8d
-     - release 1.3: from its sources beside the partition; pixel nets held until the timing ECO, whose 16 pixel input buffers became delay cells; sign-off OPEN on crossings (scan chain 7 ends on stage 2 of the core reset's chain to pclk); strict antenna deck: 2 gates at 227 and 240
+     - release 1.3, first top build: from its sources beside the partition; pixel nets held until the timing ECO, whose 16 pixel input buffers became delay cells; sign-off OPEN on crossings (scan chain 7 ends on stage 2 of the core reset's chain to pclk); strict antenna deck: 2 gates at 227 and 240
      - +0.329 sign-off (+0.099 flat)
      - 0.00 sign-off
      - +0.079 sign-off (+0.021 flat)
@@ -406,3 +406,14 @@ partition and 284,470 um2 at the top.
      - 0 (sign-off drc passes)
      - 17,467 synthesized
      - 51.2% placed, 55.8% final (top-logic region)
+   * - `release-1.3 <release-1.3.rst>`_
+     - yerres_sgm
+     - 49cad74
+     - release 1.3, second top build: from placement by make, no chain ending inside a crossing and edge diodes on partition-driven nets however short; sign-off PASS, release run PASS; strict antenna deck: 2 gates behind SRAM inputs at 227 (partition) and 239
+     - +0.346 sign-off (+0.200 flat)
+     - 0.00 sign-off
+     - +0.046 sign-off (+0.021 flat)
+     - 0
+     - 0 (sign-off drc passes)
+     - 17,467 synthesized
+     - 51.2% placed, 55.9% final (top-logic region)

@@ -43,8 +43,11 @@ The layout flow
 ---------------
 
 The partition's flow is that of release 1.2. The top's needed three
-changes, all found on this build and all in the top's own scripts, so the
-partition's stages were not run again.
+changes, all found on its first build and all in the top's own scripts, so
+the partition's stages were not run again. The first build's sign-off
+found scan chain 7 ending inside the core reset's chain to ``pclk``; two
+more changes to the top's scripts followed, and the top was laid out again
+from placement by ``make`` (Top, second build).
 
 Global routing of the top failed first, on the flow of release 1.2
 (18:27):
@@ -162,8 +165,8 @@ the top's build): scan shift through 8 chains of 565 to 568 flops with 0 of
 of cell area and 134.6 um at worst, every free site filled (33,080 decap
 cells): all pass.
 
-Top
----
+Top, first build
+----------------
 
 .. code-block:: text
 
@@ -308,6 +311,220 @@ ECO's reading of the top's part of the two nets stayed under its
 thresholds, was not traced in this build. The clock arrivals and the
 worst ``func`` paths at both corners are in ``release-1.3-paths.txt``.
 
-Not run in this build: the top's ``--release``, ``make views`` and ``make
-pin-map``, and one ``make signoff`` from a fresh clone. The three pictures
-in ``doc/images`` are this build's (``make pair-picture top-picture``).
+Not run on this build: the top's ``--release``, ``make views`` and ``make
+pin-map``. The partition's picture in ``doc/images`` is this release's
+(``make pair-picture``); the top's two are the second build's.
+
+Top, second build
+-----------------
+
+Commit 49cad74 changes two of the top's scripts:
+
+- The scan stitcher (``flow/yerres_sgm/scan_chains.tcl``) also bars a
+  chain from ending on a flop whose output reaches a synchronizer's first
+  stage through up to three levels of logic. On the first build's final
+  database that bars exactly three flops: ``u_core_reset_view.stage2``
+  (which reaches ``u_core_reset_sync.stage1`` through the test bypass),
+  and ``acknowledge`` and ``request`` of the access crossing.
+- The diodes at the partitions' edges (``flow/yerres_sgm/edge_diodes.tcl``)
+  spare a net whose pins lie within 40 um only where the top drives it. A
+  net that a partition drives gets them however short: ``scan_out[7]`` of
+  ``u_pair3`` has 33 um of top wire to the top's ``scan_out[3]`` buffer,
+  and the strict deck read 240 there, since the wire behind the driver
+  lies inside the partition.
+
+Synthesis and floorplan of the first build stand, since their inputs did
+not change; ``make top-route`` and then ``make top`` (stamps by content)
+ran everything from placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - placement, with scan stitching, spares and 282 edge diodes (267 in
+       the first build)
+     - 3 min
+   * - tree and the repair after it
+     - 3 min
+   * - global route (no overflow)
+     - 2 min
+   * - detailed route (0 violations)
+     - 11 min
+   * - clock ECO, timing ECO, two pin ECOs
+     - 35 min
+   * - final report and GDS
+     - 2 min
+   * - fill outside the partitions
+     - 17 min
+
+.. code-block:: text
+
+   scan chain 7: 95 pclk flops, 4294 um of hops, longest 675 um
+   clock_eco: routed, trims 0 16 29 47, chain 42, partition less top (slow/fast) ns: u_pair0 -1.461/-0.541, u_pair1 -0.330/-0.170, u_pair2 +0.442/+0.059, u_pair3 +1.577/+0.405
+   clock_eco: chain +0, trims 14 3 -4 -14, expected worst error 0.202 ns
+   eco: before setup 0.216 ns, hold -0.041 ns, slew 0, capacitance 0
+   eco: 16 pixel input buffers became delay cells
+   eco: after setup 0.381 ns, hold 0.095 ns, slew 0, capacitance 0
+   eco_pins: 0 pins over their limits
+   eco_pins: 2450 nets of 100 um or more or from an input port read for cumulative antenna ratios, 9 diodes added
+   edge_diodes: 102 diodes added beside partition pins and the top gates they drive
+   eco_pins: 3 pins over their limits
+   eco_pins: setup -1.275 ns at u_pair2/scan_in[3]: u_pair3 (5.052 ns edge) drives eco_pin_buffer_3
+   eco_pins: 2458 nets of 100 um or more or from an input port read for cumulative antenna ratios, 0 diodes added
+   edge_diodes: 63 diodes added beside partition pins and the top gates they drive
+
+Chain 7 now ends on ``u_apb_reset.stage2``, the last stage of the APB
+reset's synchronizer. The pin ECOs add edge diodes where legalization left
+none of a net's diodes within 20 um of its site; the second pass's edge
+diodes are not read by a third pass, and sign-off judges the result.
+
+Sign-off
+~~~~~~~~
+
+The row ``yerres_sgm:crossings`` left ``signoff/pending`` before the
+run. ``signoff run signoff/yerres_sgm.toml --record`` (``-j 10``, beside
+the own checks) and then ``--release`` (``-j 12``):
+
+.. code-block:: text
+
+   PASS  crossings    11 of 11 items passed, 103 s
+   PASS  drc          3 of 3 items passed, 2204 s
+   SIGNOFF PASS yerres_sgm: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS yerres_sgm: 31 passed; not applicable: frozen, rebuilt, faults
+
+The partition was not laid out again, so its sign-off of this release
+(``--record`` and ``--release``, both PASS, above) stands; the top's
+levels check read it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``yerres_sgm``, second build
+     - first build
+   * - setup, worst at slow (ns, partitions by their views)
+     - +0.346
+     - +0.329
+   * - hold, worst (ns)
+     - +0.046
+     - +0.079
+   * - power at peak, typical corner (each partition at 77.86 mW)
+     - 330.5 mW
+     - 330.1 mW
+   * - static IR drop, VDD and VSS (1.0% allowed)
+     - 0.38%, 0.42%
+     - 0.39%, 0.42%
+   * - port skew at slow (0.5 allowed)
+     - 0.244 ns (``clk``), 0.042 ns (``pclk``)
+     - 0.124 ns, 0.046 ns
+   * - worst slew at slow
+     - ``u_bank1`` ``A_BIST_MEN`` 0.556 ns (0.595 allowed)
+     - not taken into this record
+   * - worst capacitance at slow
+     - ``u_bank1`` ``A_DOUT[13]`` 54.3 fF (64 allowed)
+     - 54.6 fF
+   * - wire length
+     - 1,297 mm
+     - 1,288 mm
+   * - loaded nets without full parasitics
+     - 0 of 23,629
+     - 0 of 23,496
+   * - compare points on random cycles
+     - 4 of 11,581
+     - 4 of 11,581
+
+Own checks
+~~~~~~~~~~
+
+Each step of ``scripts/signoff_all.sh`` ran on its own beside the top's
+sign-off; the partition's steps ran again on its unchanged layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Time
+   * - flat timing, func, bist and shift at slow and fast
+     - FAIL on clock arrival only: setup +0.200 ns at slow (inside a
+       partition; the worst top-level path, ``top`` to ``u_pair3``, +0.356),
+       hold +0.021 ns at fast, every driver with a load annotated; the
+       partitions see the clock -0.144 to +0.101 ns from the top's
+       registers at slow and -0.160 to -0.019 ns at fast, ``u_pair3`` over
+       the 0.15 ns allowed at fast
+     - 178 s
+   * - scan shift, ``sgm_pair``
+     - PASS
+     - 20 s
+   * - scan shift, ``yerres_sgm`` through the four partitions (0 of 16,771
+       bits, 0 of 367,285 flop states in error; chain 7 of 95 flops)
+     - PASS
+     - 591 s
+   * - four-state reset on the final netlists (4,447 samples with traffic,
+       none with a control output unknown)
+     - PASS
+     - 27 s
+   * - BIST fault injection on the final netlists, 21 cases from APB and
+       from the pin
+     - PASS; ``bist_done`` 5,143 cycles after the ``CTRL`` write, 5,138
+       after ``bist_start`` rises
+     - 636 s
+   * - layout targets, placed and final, both levels
+     - PASS (54.1% and 60.5% in the partition, 51.2% and 55.9% in the
+       top-logic region; channels 40.32 um, aspect 7.18:1)
+     - 6 s
+   * - spares and fill, both levels
+     - PASS (partition 1.05%, 134.6 um at worst; top 41 groups, 1.32% of
+       cell area, 141.2 um at worst; every free site filled)
+     - 24 s
+   * - kit's antenna deck on the merged GDS, a diode or driver counted only
+       where joined at or below the layer judged
+     - FAIL, two gates, both inside SRAMs (below)
+     - 1,347 s
+
+.. code-block:: text
+
+   antenna_strict: FAIL, 20 items on 4 gate shapes; worst Ant.b_Metal4 at (7022.09, 952.26), ratio 239
+   flat timing: FAIL (reports in build/signoff_all/flat_timing)
+
+The clock arrivals and the worst ``func`` paths at both corners are in
+``release-1.3-paths.txt``.
+
+Antennas behind SRAM inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's ``scan_out[3]`` buffer, at 240 in the first build, passes: its
+net now has an edge diode. Two gates remain, each reported as two gate
+shapes of one pin:
+
+- (402.56, 1005.25) in the coordinates of ``sgm_pair``, so in every copy:
+  behind ``A_BIST_ADDR[5]`` of ``g_t2b_memory[0]``'s SRAM, 227 on Metal2
+  (``m2_ratio`` 226.6, no diode). The deck on the partition's own GDS finds
+  the same gate at 227, and only it. The first build's record placed it in
+  ``u_pair0``, from the example instance that the report gives.
+- (7022.09, 952.26) at the top: behind ``A_BIST_MEN`` of
+  ``u_profile_engine.u_range``'s SRAM, 239 on Metal4 and above
+  (``m2_ratio`` 63.7, ``m4_ratio`` 173.1, no diode).
+
+``check_antennas`` reads the same pins on the final databases at a
+cumulative 0.66 on Metal2 and 40.4 on Metal4, under the 90% at which the
+pin ECO adds a diode. The SRAM LEF states 13.66 um2 of the SRAM's own
+Metal2 behind ``A_BIST_ADDR[5]`` (``ANTENNAPARTIALMETALAREA``) and 2.90
+behind ``A_BIST_MEN``. Why ``check_antennas`` and the deck differ this
+much on these pins was not settled.
+
+One attempt, which this release does not carry: the pin ECO put
+a diode beside every macro input whose LEF states 5 um2 or more of the
+macro's own wire (the SRAMs' address inputs, ``A_DLY`` and ``A_BIST_EN``),
+unless one of its net's diodes stood within 10 um. In the partition, run
+again from its routed database, that added 71 diodes in the first pass and
+61 in the second, since legalization had left the first ones 9 to 13 um
+from their pins. The deck then found one gate at 217 (``A_BIST_ADDR[5]``
+of ``g_t2b_memory[1]``, on Metal3, its diodes joined above), and the
+partition's sign-off failed its electrical check: ``A_ADDR[3]`` of
+``g_t2b_memory[0]`` and ``[1]``, whose shared net carried the added
+diodes, reached 0.690 ns of slew at slow against 0.595. That layout was
+not taken, and the top was not laid out on it.
+
+Not run for this release: one ``make signoff`` from a fresh clone.

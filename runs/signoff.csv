@@ -18,16 +18,16 @@ sgm_pair,wire_length_um,2.31866e+06
 yerres_sgm,bench_peak_from_ns,1.50473e+06
 yerres_sgm,bench_peak_to_ns,1.51919e+06
 yerres_sgm,bench_profiles_per_second,1731
-yerres_sgm,cell_area_um2,445809
+yerres_sgm,cell_area_um2,449216
 yerres_sgm,core_area_um2,8.66401e+06
 yerres_sgm,die_area_um2,8.74513e+06
-yerres_sgm,excepted_endpoints,7226
+yerres_sgm,excepted_endpoints,7232
 yerres_sgm,exceptions,17
-yerres_sgm,hold_slack_ns,0.079105
+yerres_sgm,hold_slack_ns,0.046458
 yerres_sgm,max_delays_ns,68.68
 yerres_sgm,period_ns,8.68
-yerres_sgm,power_mw,330.132
-yerres_sgm,setup_slack_ns,0.329242
+yerres_sgm,power_mw,330.464
+yerres_sgm,setup_slack_ns,0.345915
 yerres_sgm,synth_cells,17467
-yerres_sgm,timed_endpoints,27017
-yerres_sgm,wire_length_um,1.28797e+06
+yerres_sgm,timed_endpoints,27020
+yerres_sgm,wire_length_um,1.29685e+06

@@ -19,19 +19,19 @@ of a frame to an older set still filling, a `bist_start` edge in the first
 cycle after the core's reset, and the core reset's assertion reaching
 `pclk` flops unsynchronized. Both levels were laid out again from their
 sources to routed, filled GDS at full size, the top's GDS merging the
-partition's own filled GDS. `signoff run` reads SIGNOFF PASS for
-`sgm_pair`, with `--record` and again with `--release`.
+partition's own filled GDS. `signoff run` reads SIGNOFF PASS for both
+levels, with `--record` and again with `--release`.
 
-The design is **not signed off**. At the top, sign-off's crossing check
-misses once: scan chain 7 ends on the second of the four stages that carry
-the core reset to `pclk`, so that stage also drives `scan_out[7]`
-(SIGNOFF OPEN, the row in `signoff/pending`). Among the project's own
-checks, flat timing across the hierarchy passes setup and hold in every
-mode and corner, but the partitions' clock arrival misses the 0.15 ns of
-the specification at the fast corner: `u_pair3` sees the clock 0.215 ns
-before the top's registers. Four different attempts have missed that
-target. Both stand in `signoff/pending` and under Open items with their
-causes. The partition's layout is shown in
+Two of the project's own checks miss, so the block does not meet its
+specification in full; both stand in `signoff/pending` and under Open
+items with their causes. Flat timing across the hierarchy
+passes setup and hold in every mode and corner, but the partitions' clock
+arrival misses the 0.15 ns of the specification at the fast corner:
+`u_pair3` sees the clock 0.160 ns before the top's registers. Four
+different attempts have missed that target. The kit's antenna deck, with
+a diode counted only where it is joined at or below the layer judged,
+finds two gates inside SRAMs over its ratio of 200 (227 and 239) on the
+merged GDS. The partition's layout is shown in
 [doc/images/sgm_pair_routed.png](doc/images/sgm_pair_routed.png).
 
 ## RTL freeze and outline
@@ -59,30 +59,30 @@ fails on the RTL of release 1.2. The outline is still the one frozen at
 
 ## Targets and measured results
 
-Measured figures after routing come from the build of release 1.3 (run
-record release-1.3). Figures before the clock tree use ideal clocks and
-placement parasitics and are estimates. Runs are described in
-[runs/README.rst](runs/README.rst).
+Measured figures after routing come from the build of release 1.3, with
+the top from its second build (run record release-1.3). Figures before the
+clock tree use ideal clocks and placement parasitics and are estimates.
+Runs are described in [runs/README.rst](runs/README.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup, every mode and corner | 8.680 ns, 5% OCV, 0.26 ns | `sgm_pair` +0.200 ns at slow; `yerres_sgm` +0.329 ns at slow (sign-off, partitions by their views); +0.099 ns flat | release 1.3 |
-| Hold, every corner | 0.05 ns uncertainty | `sgm_pair` +0.021 ns; `yerres_sgm` +0.079 ns (sign-off); +0.021 ns flat | release 1.3 |
-| Clock arrival, partitions against the top | within 0.15 ns at every corner | -0.068 to +0.135 ns at slow, -0.215 to -0.037 ns at fast (`u_pair3` at fast over 0.15) (flat timing) | release 1.3 |
-| Clock-domain crossings | every crossing through a listed synchronizer | `sgm_pair` passes; `yerres_sgm` misses one: scan chain 7 ends on stage 2 of the core reset's four-stage chain to `pclk` (sign-off's crossing check) | release 1.3 |
+| Core clock, setup, every mode and corner | 8.680 ns, 5% OCV, 0.26 ns | `sgm_pair` +0.200 ns at slow; `yerres_sgm` +0.346 ns at slow (sign-off, partitions by their views); +0.200 ns flat, inside a partition | release 1.3 |
+| Hold, every corner | 0.05 ns uncertainty | `sgm_pair` +0.021 ns; `yerres_sgm` +0.046 ns (sign-off); +0.021 ns flat | release 1.3 |
+| Clock arrival, partitions against the top | within 0.15 ns at every corner | -0.144 to +0.101 ns at slow, -0.160 to -0.019 ns at fast (`u_pair3` at fast over 0.15) (flat timing) | release 1.3 |
+| Clock-domain crossings | every crossing through a listed synchronizer | pass at both levels (sign-off's crossing check) | release 1.3 |
 | Port skew, partition | 0.5 ns | 0.347 ns | release 1.3 |
 | Profiles per second per pair | at least 1,700 | 1,731 (bench `workload`, RTL) | release 1.3 |
 | Partition cells | 34,000 expected (the limits' `cells`); sign-off's bar is 1.5 times that, 51,000 | 36,947 after synthesis (sign-off figure synth_cells; `DISPARITIES` = 24) | release 1.3 |
 | Top cells | 26,000 expected (the limits' `cells`); sign-off's bar is 1.5 times that, 39,000 | 17,467 after synthesis (sign-off figure synth_cells) | release 1.3 |
 | Utilization, placed | 54% partition, 52% top logic | 54.1%, 51.2% in the outline frozen at 53.9% and 51.6% | release 1.3 |
-| Utilization, final | reported beside the placed figure | `sgm_pair` 60.5%; top-logic region 55.8% | release 1.3 |
+| Utilization, final | reported beside the placed figure | `sgm_pair` 60.5%; top-logic region 55.9% | release 1.3 |
 | Outline | 7:1 strip, channels at most 50 um | 7923.04 x 1103.76 um (7.18:1), 40.32 um channels, as frozen | release 1.3 |
-| Routing overflow, router DRC | none | no global-routing overflow at either level; the top's routed ECOs route incrementally with overflow allowed (11 in the strip above `u_pair0` after its timing ECO), and 0 router violations remain at both levels | release 1.3 |
-| Antenna | none | sign-off's check passes at both levels; on the merged GDS the kit's deck, with a diode counted only where joined at or below the layer, finds two gates over the ratio of 200, at 227 and 240, on nets across a partition's edge (none in release 1.2) | release 1.3 |
-| Spares within 150 um of every cell | about 1% of cell area | `sgm_pair` 1.05% of cell area, 134.6 um at worst; top 1.29%, 142.0 um at worst | release 1.3 |
+| Routing overflow, router DRC | none | no global-routing overflow at either level; the top's routed ECOs route incrementally with overflow allowed, and 0 router violations remain at both levels | release 1.3 |
+| Antenna | none | sign-off's check passes at both levels; on the merged GDS the kit's deck, with a diode counted only where joined at or below the layer, finds two gates over the ratio of 200, behind SRAM inputs: 227 in the partition and 239 at the top (none in release 1.2) | release 1.3 |
+| Spares within 150 um of every cell | about 1% of cell area | `sgm_pair` 1.05% of cell area, 134.6 um at worst; top 1.32%, 141.2 um at worst | release 1.3 |
 | Decap or fill in every free site | 100% | 100% at both levels | release 1.3 |
-| Power at peak (all four pairs streaming while a set drains) |  | `sgm_pair` 77.9 mW in the window of bench `workload`; `yerres_sgm` 330.1 mW (each partition counted at its own run's 77.86 mW, an estimate) | release 1.3 |
-| Static IR drop at peak | 0.6% partition, 1.0% top | `sgm_pair` 0.185% VDD, 0.059% VSS; `yerres_sgm` 0.39% VDD, 0.42% VSS at six TopMetal2 taps per rail | release 1.3 |
+| Power at peak (all four pairs streaming while a set drains) |  | `sgm_pair` 77.9 mW in the window of bench `workload`; `yerres_sgm` 330.5 mW (each partition counted at its own run's 77.86 mW, an estimate) | release 1.3 |
+| Static IR drop at peak | 0.6% partition, 1.0% top | `sgm_pair` 0.185% VDD, 0.059% VSS; `yerres_sgm` 0.38% VDD, 0.42% VSS at six TopMetal2 taps per rail | release 1.3 |
 | Capacitance, slew, fanout | Liberty limits | `sgm_pair` passes (worst capacitance `place13545/X` 275.8 fF against 300 at slow, worst slew `A_DIN[55]` 0.541 ns against 0.595); `yerres_sgm` passes | release 1.3 |
 | Parasitics of every routed net | complete | passes at both levels; every loaded net of the top is read whole | release 1.3 |
 | DRC, LVS | clean | `sgm_pair` DRC and LVS pass on its filled GDS; top DRC (main rules; sign-off runs the kit's extra rules only below 10,000 cells) and LVS pass on the merged, filled GDS with the partition taken from its own run | release 1.3 |
@@ -228,13 +228,18 @@ everything that is generated.
 
 | Item | Value |
 |---|---|
-| Commit built | 33aa7c0 for `sgm_pair`; the top's layout with the flow of 33ceb8d, whose three changes to the top's scripts came in during the build (run record) |
-| Build | both levels from their sources with an empty `build` folder: `sgm_pair` 100 min to its filled GDS and views; the top's ECO stages after the clock ECO ran by hand in the Makefile's order, then `make top` to the merged, filled GDS |
+| Commit built | 33aa7c0 for `sgm_pair`; the top with the flow of 49cad74, laid out again from placement in its second build (its synthesis and floorplan are those of the first, whose inputs did not change) |
+| Build | `sgm_pair` from its sources with an empty `build` folder, 100 min to its filled GDS and views; the top's second build by `make top-route` and `make top`, 73 min from placement to the merged, filled GDS |
 | `signoff run signoff/sgm_pair.toml --release` | SIGNOFF PASS, 30 groups |
-| `signoff run signoff/yerres_sgm.toml --record` | SIGNOFF OPEN: crossings (scan chain 7 ends on stage 2 of the core reset's chain to `pclk`), listed in `signoff/pending`; every other group passes |
-| `signoff run signoff/yerres_sgm.toml --release` | not run, since the record run is not a pass |
-| Own checks | scan shift of both levels, four-state reset, BIST fault injection, layout targets, spare and fill checks of both levels: pass; flat timing (clock arrival at fast): fail; the antenna deck on the merged GDS (`scripts/antenna_strict.sh`): fail, two gates at 227 and 240 |
+| `signoff run signoff/yerres_sgm.toml --record` | SIGNOFF PASS, 30 groups |
+| `signoff run signoff/yerres_sgm.toml --release` | SIGNOFF PASS, 31 groups |
+| Own checks | scan shift of both levels, four-state reset, BIST fault injection, layout targets, spare and fill checks of both levels: pass; flat timing (clock arrival at fast, `u_pair3` -0.160 ns): fail; the antenna deck on the merged GDS (`scripts/antenna_strict.sh`): fail, two gates behind SRAM inputs at 227 and 239 |
 | Record | [runs/release-1.3.rst](runs/release-1.3.rst); the worst flat paths and the clock arrivals are in [runs/release-1.3-paths.txt](runs/release-1.3-paths.txt) |
+
+The top's first build of this release, with the flow of 33ceb8d, was
+SIGNOFF OPEN on crossings: its scan chain 7 ended on the second of the four
+stages that carry the core reset to `pclk`. The stitcher now bars every
+stage of such a chain but the last.
 
 Earlier ECO scripts and patches: none that this layout no longer uses;
 every script of the layout flow runs in it.
@@ -255,43 +260,44 @@ Each miss of a sign-off run is listed in `signoff/pending` with its figure,
 and so is each miss of the project's own checks (under a key without a
 colon).
 
-- Crossings at the top: scan chain 7 ends on
-  `u_access_crossing.u_core_reset_view.stage2`, the second of the four
-  stages that carry the core reset to `pclk`, so that stage also drives
-  `scan_out[7]` (sign-off's crossing check, release 1.3). The stitcher in
-  `flow/yerres_sgm/scan_chains.tcl` bars a chain from ending on a first
-  stage or on a flop whose single load is another flop's data input; this
-  stage also feeds the synchronizer's reset logic. Barring every stage of a
-  listed crossing but the last needs the top laid out again from
-  placement, which was not done in release 1.3.
-- Clock arrival (R10): the partitions see the clock -0.068 to +0.135 ns
-  from the top's registers at slow and -0.215 to -0.037 ns at fast (flat
-  timing, release 1.3), against 0.15. Their order reverses between the
-  corners: the clock reaches `u_pair0` over three trunk hops of 1,676 um,
-  mostly wire delay, and `u_pair3` over none, and the trims that make up the
-  difference are cells, which slow down more than wire from fast to slow.
-  One trim count per spine leaf fits one corner. Four attempts (trims on a
-  trial route, a wide trunk rule, the routed clock ECO, and the clock ECO on
-  corrected views in top-route-7) have missed it. The best figure is
+- Clock arrival (R10): the partitions see the clock -0.144 to +0.101 ns from
+  the top's registers at slow and -0.160 to -0.019 ns at fast (flat timing,
+  release 1.3, second top build), against 0.15. Their order reverses between
+  the corners: the clock reaches `u_pair0` over three trunk hops of 1,676
+  um, mostly wire delay, and `u_pair3` over none, and the trims that make up
+  the difference are cells, which slow down more than wire from fast to
+  slow. One trim count per spine leaf fits one corner. Four attempts (trims
+  on a trial route, a wide trunk rule, the routed clock ECO, and the clock
+  ECO on corrected views in top-route-7) have missed it. The best figure is
   `u_pair3` at -0.157 ns at fast, in top-route-12, a build not from a clean
   checkout. Flat hold passes with +0.021 ns. Matched branches with equal
-  buffer counts and equal wire from a common point were not built. By the floorplan (reasoning, not a run):
-  buffers stand only in the channels and the top-logic region, and a
-  partition is crossed only in its Metal5 corridor, so each hop across a
-  partition is one pitch long, and a detour along the corridor adds hops two
-  at a time. Equal wire would need up to three extra pitch-long hops for
-  `u_pair3` inside the top-logic region (1,161 x 1,089 um), which a chain
-  of such hops that ends back at the channel does not fit.
-- Antennas across the partitions' edges: the kit's deck on the merged GDS,
-  with a diode counted only where it is joined at or below the layer
-  judged (`scripts/antenna_strict.sh`), finds two gates over the ratio of
-  200 in release 1.3: the top's output buffer of `scan_out[3]`, fed from
-  `u_pair3`'s `scan_out[7]`, at 240, and a gate of `u_pair0` at 227.
-  Sign-off's own antenna check passes, but notes that the inputs of
-  `sgm_pair` are not checked, since the partition's LEF, which the top's
-  flow and sign-off read, carries no `ANTENNAGATEAREA`; the pin ECO reads
-  only the top's part of such a net. The block LEF of `make views` does
-  carry antenna areas, but the partition's abstract does not yet.
+  buffer counts and equal wire from a common point were not built. By the
+  floorplan (reasoning, not a run): buffers stand only in the channels and
+  the top-logic region, and a partition is crossed only in its Metal5
+  corridor, so each hop across a partition is one pitch long, and a detour
+  along the corridor adds hops two at a time. Equal wire would need up to
+  three extra pitch-long hops for `u_pair3` inside the top-logic region
+  (1,161 x 1,089 um), which a chain of such hops that ends back at the
+  channel does not fit.
+- Antennas behind SRAM inputs: the kit's deck on the merged GDS, with a
+  diode counted only where it is joined at or below the layer judged
+  (`scripts/antenna_strict.sh`), finds two gates over the ratio of 200 in
+  release 1.3, both inside SRAMs: at `A_BIST_ADDR[5]` of the partition's
+  first T2B SRAM at 227 on Metal2 and above (the same gate shows in the
+  partition's GDS alone), and at `A_BIST_MEN` of the top's range SRAM at
+  239 on Metal4 and above. `check_antennas`, which the flow's antenna
+  repair and the pin ECO read, puts the same pins at 0.66 and 40; why it
+  and the deck differ there was not settled. A diode beside every SRAM
+  input whose LEF states 5 um2 or more of the SRAM's own wire, added in the
+  partition's pin ECO, left one partition gate at 217 but put `A_ADDR[3]`
+  over its slew limit at sign-off (0.690 ns against 0.595), so that
+  layout was not taken. The nets across a partition's edge, which read up
+  to 240 in the first top build, pass now that a net a partition drives
+  gets edge diodes however short. Sign-off's own antenna check passes, but
+  notes that the inputs of `sgm_pair` are not checked, since the
+  partition's LEF, which the top's flow and sign-off read, carries no
+  `ANTENNAGATEAREA`. The block LEF of `make views` does carry antenna
+  areas, but the partition's abstract does not yet.
 - The repair after the tree times against a trial route that leaves the
   partitions' clock pins up to 1.6 ns from the balance that the clock ECO
   draws on the routed wires. Padding the pixel inputs for it overflowed
@@ -300,8 +306,14 @@ colon).
   an input buffer into a delay cell where a pixel input misses hold. The
   trial route itself is not fixed. The top's routed ECOs route
   incrementally with overflow allowed (11 overflows in the strip above
-  `u_pair0` after the timing ECO of release 1.3), and sign-off's routing
-  check judges what the detailed router leaves.
+  `u_pair0` after the timing ECO of release 1.3's first top build; in the
+  second, each of the three routed ECOs ended its incremental route with
+  congestion, GRT-0115, whose count the router does not print), and
+  sign-off's routing check judges what the detailed router leaves.
+- The pin ECO's second pass adds edge diodes (63 in release 1.3) where
+  legalization left none of a net's diodes within 20 um of its site, and
+  no third pass reads the pins after them; sign-off's electrical check
+  judges the result.
 - Two mutants at the top survive sign-off's benches. Each is proved
   equivalent by `tests/checks/mutant_proofs.sh` under the assumptions listed
   in doc/verification.rst: `test_mode` low for the access crossing, and a
