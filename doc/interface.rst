@@ -99,7 +99,9 @@ Each ``scan_out`` bit shows the last flop of its chain, in every mode; the
 RTL, before the chains are stitched, drives it 0. Chains are stitched by
 location after global placement (``flow/sgm_pair/scan_chains.tcl`` and
 ``flow/yerres_sgm/scan_chains.tcl``); no chain ends on a synchronizer's
-first stage, and spare flops join no chain. Each chain ends on a flop whose
+first stage, nor, at the top, on a flop that reaches one through logic
+(such as the second stage of the core reset's view in ``pclk``), and spare
+flops join no chain. Each chain ends on a flop whose
 value is known after reset: one with a reset, no path from a flop without
 one, a latch or a macro output reaching its data input
 (``flow/scan_known.tcl``), so that ``scan_out`` is known after reset in
