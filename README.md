@@ -149,6 +149,7 @@ empty `HOME`, all ended `12 passed, 0 failed`:
 | ffa5275 | 3, 2, 2, lowest priority | shared with a layout build | 892 s |
 | 4751910 | 3, 2, 2, lowest priority | shared with the release 1.3 build | 745 s |
 | bcf6964 | 7, 4, 4 (default) | idle | 582 s |
+| 8b7087c | 7, 4, 4 (default) | idle | 799 s |
 
 Both levels' function runs use the top-level bench `yerres_sgm_tb` (the
 partition is tested where it stands, as `dut.u_pair0` to `dut.u_pair3`) and
@@ -234,6 +235,7 @@ everything that is generated.
 | `signoff run signoff/yerres_sgm.toml --record` | SIGNOFF PASS, 30 groups |
 | `signoff run signoff/yerres_sgm.toml --release` | SIGNOFF PASS, 31 groups |
 | Own checks | scan shift of both levels, four-state reset, BIST fault injection, layout targets, spare and fill checks of both levels: pass; flat timing (clock arrival at fast, `u_pair3` -0.160 ns): fail; the antenna deck on the merged GDS (`scripts/antenna_strict.sh`): fail, two gates behind SRAM inputs at 227 and 239 |
+| Tag | `v1.3`, on the commit that adds the CI run of 8b7087c to the table under Test |
 | Record | [runs/release-1.3.rst](runs/release-1.3.rst); the worst flat paths and the clock arrivals are in [runs/release-1.3-paths.txt](runs/release-1.3-paths.txt) |
 
 The top's first build of this release, with the flow of 33ceb8d, was
