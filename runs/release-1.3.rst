@@ -511,8 +511,10 @@ shapes of one pin:
 cumulative 0.66 on Metal2 and 40.4 on Metal4, under the 90% at which the
 pin ECO adds a diode. The SRAM LEF states 13.66 um2 of the SRAM's own
 Metal2 behind ``A_BIST_ADDR[5]`` (``ANTENNAPARTIALMETALAREA``) and 2.90
-behind ``A_BIST_MEN``. Why ``check_antennas`` and the deck differ this
-much on these pins was not settled.
+behind ``A_BIST_MEN``. The deck on the kit's GDS of the 256x64 SRAM alone
+passes, so the partition's wire at ``A_BIST_ADDR[5]`` is what takes that
+gate over 200 there. Why ``check_antennas`` and the deck differ this much on
+these pins was not settled.
 
 One attempt, which this release does not carry: the pin ECO put
 a diode beside every macro input whose LEF states 5 um2 or more of the
