@@ -382,9 +382,12 @@ diodes are not read by a third pass, and sign-off judges the result.
 Sign-off
 ~~~~~~~~
 
-The row ``yerres_sgm:crossings`` left ``signoff/pending`` before the
-run. ``signoff run signoff/yerres_sgm.toml --record`` (``-j 10``, beside
-the own checks) and then ``--release`` (``-j 12``):
+``signoff run ... --only crossings`` on the new layout failed only on the
+pending row itself ("nothing fails under the pending row
+yerres_sgm:crossings: remove the row"), and so did a first ``--record``
+run, stopped at that point. With the row removed,
+``signoff run signoff/yerres_sgm.toml --record`` (``-j 10``, beside the
+own checks) and then ``--release`` (``-j 12``):
 
 .. code-block:: text
 
