@@ -24,15 +24,27 @@ define hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# SRAM LEFs as the flow reads them: the kit's, with each input's gate area
+# scaled so that check_antennas, which leaves out the wire inside the
+# macro, stops the routed wire where the deck's cumulative ratio would
+sram_lef_dir := $(BUILD)/sram_lef
+sram_lef = $(foreach m,$(1),$(sram_lef_dir)/$(m).lef)
+$(sram_lef_dir)/%.lef: flow/sram_lef.py
+	mkdir -p $(@D)
+	python3 flow/sram_lef.py $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$*.lef $@.new
+	mv $@.new $@
+
 # sgm_pair
 pair_work := $(BUILD)/sgm_pair
 pair_stamps := $(pair_work)/stamps
-pair_orfs := $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/sgm_pair/config.mk WORK_HOME=$(pair_work)
+pair_orfs := $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/sgm_pair/config.mk WORK_HOME=$(pair_work) SRAM_LEF_DIR=$(sram_lef_dir)
+pair_lefs := $(call sram_lef,RM_IHPSG13_1P_256x64_c2_bm_bist)
 pair_results := $(pair_work)/results/ihp-sg13g2/sgm_pair/base
 
 pair_synth_inputs := $(wildcard rtl/pair/*.sv rtl/common/*.sv) constraints/sgm_pair.sdc \
   flow/synth.tcl flow/common.mk flow/sgm_pair/config.mk
-pair_floorplan_inputs := flow/floorplan.py flow/pre_floorplan.tcl flow/post_floorplan.tcl flow/rc.tcl \
+pair_floorplan_inputs := flow/floorplan.py flow/sram_lef.py flow/pre_floorplan.tcl flow/post_floorplan.tcl flow/rc.tcl \
   flow/make_tracks.tcl flow/tapcell.tcl flow/sgm_pair/pdn.tcl flow/sgm_pair/fastroute.tcl
 pair_place_inputs := flow/pins.tcl flow/sgm_pair/post_global_place.tcl flow/sgm_pair/scan_chains.tcl flow/scan_known.tcl \
   flow/spares.tcl
@@ -64,12 +76,12 @@ $(pair_stamps)/views.hash: $(pair_stamps)/fill.hash FORCE
 $(pair_stamps)/abstract.hash: $(pair_stamps)/place.hash FORCE
 	$(call hash,$(pair_abstract_inputs),$<)
 
-$(pair_stamps)/synth.done: $(pair_stamps)/synth.hash
+$(pair_stamps)/synth.done: $(pair_stamps)/synth.hash | $(pair_lefs)
 	$(pair_orfs) clean_synth
 	$(pair_orfs) do-yosys-canonicalize do-yosys do-1_synth
 	cp $< $@
 
-$(pair_stamps)/floorplan.done: $(pair_stamps)/floorplan.hash $(pair_stamps)/synth.done
+$(pair_stamps)/floorplan.done: $(pair_stamps)/floorplan.hash $(pair_stamps)/synth.done | $(pair_lefs)
 	$(pair_orfs) do-floorplan
 	cp $< $@
 
@@ -192,14 +204,15 @@ pair-report: $(pair_stamps)/place.done
 top_work := $(BUILD)/yerres_sgm
 top_stamps := $(top_work)/stamps
 top_orfs_synth := $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/yerres_sgm/config.mk WORK_HOME=$(top_work) \
-  PARTITION_VIEWS=$(pair_abstract)
+  PARTITION_VIEWS=$(pair_abstract) SRAM_LEF_DIR=$(sram_lef_dir)
 top_orfs := $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/yerres_sgm/config.mk WORK_HOME=$(top_work) \
-  PARTITION_VIEWS=$(pair_views)
+  PARTITION_VIEWS=$(pair_views) SRAM_LEF_DIR=$(sram_lef_dir)
+top_lefs := $(call sram_lef,RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist)
 top_results := $(top_work)/results/ihp-sg13g2/yerres_sgm/base
 
 top_synth_inputs := $(filter-out rtl/pair/sgm_pair.sv,$(wildcard rtl/top/*.sv rtl/pair/*.sv rtl/common/*.sv)) constraints/yerres_sgm.sdc \
   flow/synth.tcl flow/yerres_sgm/synth.tcl flow/common.mk flow/yerres_sgm/config.mk
-top_floorplan_inputs := flow/floorplan.py flow/pre_floorplan.tcl flow/post_floorplan.tcl flow/rc.tcl \
+top_floorplan_inputs := flow/floorplan.py flow/sram_lef.py flow/pre_floorplan.tcl flow/post_floorplan.tcl flow/rc.tcl \
   flow/make_tracks.tcl flow/tapcell.tcl flow/yerres_sgm/pdn.tcl \
   flow/yerres_sgm/fastroute.tcl
 top_place_inputs := flow/pins.tcl flow/yerres_sgm/post_global_place.tcl flow/yerres_sgm/pre_resize.tcl \
@@ -232,14 +245,14 @@ $(top_stamps)/final.hash: $(top_stamps)/eco.hash FORCE
 $(top_stamps)/fill.hash: $(top_stamps)/final.hash FORCE
 	$(call hash,$(top_fill_inputs),$<)
 
-$(top_stamps)/synth.done: $(top_stamps)/synth.hash $(pair_stamps)/abstract.done
+$(top_stamps)/synth.done: $(top_stamps)/synth.hash $(pair_stamps)/abstract.done | $(top_lefs)
 	$(top_orfs_synth) clean_synth
 	$(top_orfs_synth) do-yosys-canonicalize do-yosys
 	cp $< $@
 
 # The database starts from the routed partition's LEF, whose size sets the
 # pitch of the floorplan.
-$(top_stamps)/floorplan.done: $(top_stamps)/floorplan.hash $(top_stamps)/synth.done $(pair_stamps)/views.done
+$(top_stamps)/floorplan.done: $(top_stamps)/floorplan.hash $(top_stamps)/synth.done $(pair_stamps)/views.done | $(top_lefs)
 	$(top_orfs) do-1_synth do-floorplan
 	cp $< $@
 

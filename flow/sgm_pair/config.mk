@@ -14,10 +14,13 @@ export VERILOG_FILES = $(PROJECT_DIR)/rtl/pair/sgm_pkg.sv \
 export SDC_FILE = $(PROJECT_DIR)/constraints/sgm_pair.sdc
 export YERRES_SDC = $(SDC_FILE)
 
-# macros, all views from the kit's SRAM library
+# macros, all views from the kit's SRAM library; the LEF is read as the
+# copy that the Makefile writes with flow/sram_lef.py, whose input gate
+# areas leave room for the wire inside the macro
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist
-export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+SRAM_LEF_DIR ?= $(PROJECT_DIR)/build/sram_lef
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_LEF_DIR)/$(m).lef)
 export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
 export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)

@@ -22,10 +22,13 @@ PARTITION_VIEWS ?= $(PROJECT_DIR)/build/sgm_pair/abstract
 export PARTITION_LEF = $(PARTITION_VIEWS)/sgm_pair.lef
 PARTITION_GDS ?= $(PARTITION_VIEWS)/sgm_pair.gds
 
-# macros, SRAM views from the kit's SRAM library
+# macros, SRAM views from the kit's SRAM library; the LEFs are read as the
+# copies that the Makefile writes with flow/sram_lef.py, whose input gate
+# areas leave room for the wire inside the macro
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MACROS = RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
-export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef) $(PARTITION_LEF)
+SRAM_LEF_DIR ?= $(PROJECT_DIR)/build/sram_lef
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_LEF_DIR)/$(m).lef) $(PARTITION_LEF)
 export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds) $(PARTITION_GDS)
 export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) \
                               $(PARTITION_VIEWS)/sgm_pair_slow.lib
