@@ -10,12 +10,12 @@ its outline, feeds its supply straps and drives its clocks, resets and test
 pins as described here. Ports, registers and word formats are in the
 interface description, and the function in the specification.
 
-Figures name the run that made them. Both levels read SIGNOFF PASS at
-release 1.3 (the partition from 33aa7c0, the top laid out again from
-placement with the flow of 49cad74). Two of the project's own checks miss
-(Open items below), one of them a target of the specification (the
-partitions' clock arrival), so the block does not meet its specification
-in full.
+Figures name the run that made them. Both levels read SIGNOFF PASS on
+the first build of release 1.4 (both laid out by one ``make signoff`` of
+fefed23 in a clean checkout), which is not released; release 1.3 is the
+last release. Two of the project's own checks miss on that build (Open
+items below), among them a target of the specification (the partitions'
+clock arrival), so the block does not meet its specification in full.
 
 Hand-off views
 --------------
@@ -448,8 +448,9 @@ with a static drop of 0.185% on VDD and 0.059% on VSS inside it
 Open items
 ----------
 
-Both levels read SIGNOFF PASS. Two of the project's own checks miss, and
-each is listed in ``signoff/pending`` with its figure and run.
+Both levels read SIGNOFF PASS on the first build of release 1.4, which is
+not released. Two of the project's own checks miss on its layout, each
+listed in ``signoff/pending`` with its figure and run.
 
 .. list-table::
    :header-rows: 1
@@ -458,25 +459,29 @@ each is listed in ``signoff/pending`` with its figure and run.
      - Figure
      - Run
    * - clock arrival (flat timing)
-     - ``u_pair3`` 0.160 ns early at fast against the top's registers,
-       0.15 ns allowed; setup and hold across the hierarchy pass in every
-       mode and corner
-     - release 1.3
+     - ``u_pair3`` 0.216 ns early at fast and ``u_pair0`` 0.154 ns early
+       at slow against the top's registers, 0.15 ns allowed (release 1.3:
+       ``u_pair3`` 0.160 ns early at fast)
+     - release 1.4, first build
+   * - setup across the hierarchy (flat timing)
+     - -0.010 ns from ``scan_in[2]`` to a scan flop of ``u_pair3`` in
+       ``func`` and ``bist`` at slow; hold passes (release 1.3: setup
+       +0.200 ns)
+     - release 1.4, first build
    * - antenna deck on the merged GDS, a diode counted only where it is
        joined at or below the layer judged
-     - two gates inside SRAMs over the ratio of 200: 227 behind
-       ``A_BIST_ADDR[5]`` of a partition's first T2B SRAM (Metal2 and
-       above), 239 behind ``A_BIST_MEN`` of the top's range SRAM (Metal4
-       and above)
-     - release 1.3
+     - one gate over the ratio of 200: 1,153 on Metal3 behind
+       ``scan_in[2]`` of ``u_pair3``, whose top net reaches the partition
+       pin over about 610 um of Metal3 with its diodes joined on Metal4
+       (release 1.3: two gates inside SRAMs, 227 and 239)
+     - release 1.4, first build
 
-The kit's antenna deck on the merged GDS, with a diode counted only where
-it is joined at or below the layer judged (``scripts/antenna_strict.sh``),
-passed at release 1.2. Release 1.1 had 19 gates over the ratio of 200 on
-nets across a partition's edge. The abstract that ``make views`` writes
-states each signal pin's gate and diffusion areas and partial metal and
-cut areas, so the chip's antenna check can judge the nets across the
-block's edge.
+The SRAM inputs pass the deck at release 1.4's first build; the flow's
+antenna check now counts the wire inside each SRAM input. Release 1.1 had
+19 gates over the ratio of 200 on nets across a partition's edge. The
+abstract that ``make views`` writes states each signal pin's gate and
+diffusion areas and partial metal and cut areas, so the chip's antenna
+check can judge the nets across the block's edge.
 
 Release 1.0 (commit bbde4a9) also missed the spare check at the top and
 had no Metal5 straps in the channels. Both are closed at release 1.1.

@@ -417,3 +417,25 @@ partition and 284,470 um2 at the top.
      - 0 (sign-off drc passes)
      - 17,467 synthesized
      - 51.2% placed, 55.9% final (top-logic region)
+   * - `release-1.4-build-1 <release-1.4-build-1.rst>`_
+     - sgm_pair
+     - fefed23
+     - release 1.4, first build: ``make signoff`` from a clean checkout, SRAM LEFs with scaled gate areas in the flow; sign-off PASS; strict antenna deck passes on its GDS; 162 antenna diodes at global route, 25 from the pin ECO
+     - +0.141 sign-off
+     - 0.00 sign-off
+     - +0.023 sign-off
+     - 0
+     - 0 (sign-off drc passes)
+     - 36,947 synthesized
+     - 54.1% placed, 60.5% final
+   * - `release-1.4-build-1 <release-1.4-build-1.rst>`_
+     - yerres_sgm
+     - fefed23
+     - release 1.4, first build: ``make signoff`` from a clean checkout; sign-off PASS; strict antenna deck: 1 gate at 1,153 behind ``scan_in[2]`` of ``u_pair3`` (SRAM inputs pass); flat setup -0.010 ns and clock arrival -0.216 ns at fast; not released
+     - +0.310 sign-off (-0.010 flat)
+     - 0.00 sign-off
+     - +0.061 sign-off (+0.061 flat)
+     - 0
+     - 0 (sign-off drc passes)
+     - 17,467 synthesized
+     - 51.3% placed, 56.1% final (top-logic region)

@@ -12,26 +12,29 @@ points, deviations and head-wear figures on a 32-bit AXI4-Stream. It is
 configured over APB3 on its own clock, and March C- memory BIST covers all
 twenty SRAM macros.
 
-![yerres_sgm at release 1.3: four partitions on one pitch, then the top-logic region at the east end](doc/images/yerres_sgm_routed.png)
+![yerres_sgm, first build of release 1.4: four partitions on one pitch, then the top-logic region at the east end](doc/images/yerres_sgm_routed.png)
 
-Release 1.3 (below) mends four defects at the ports: short rows, the join
-of a frame to an older set still filling, a `bist_start` edge in the first
-cycle after the core's reset, and the core reset's assertion reaching
-`pclk` flops unsynchronized. Both levels were laid out again from their
-sources to routed, filled GDS at full size, the top's GDS merging the
-partition's own filled GDS. `signoff run` reads SIGNOFF PASS for both
-levels, with `--record` and again with `--release`.
+Release 1.3 was signed off by `signoff run` at both levels, but its merged
+GDS had two gates inside SRAMs over the kit's cumulative antenna ratio.
+The flow now counts the wire inside each SRAM input in its antenna check,
+as the kit's deck does (Release 1.4, first build, below). The RTL is that
+of release 1.3. Both levels were laid out again by one `make signoff` in a
+clean checkout, from their sources to routed, filled GDS at full size, the
+top's GDS merging the partition's own filled GDS, and `signoff run` reads
+SIGNOFF PASS for both levels.
 
-Two of the project's own checks miss, so the block does not meet its
-specification in full; both stand in `signoff/pending` and under Open
-items with their causes. Flat timing across the hierarchy
-passes setup and hold in every mode and corner, but the partitions' clock
-arrival misses the 0.15 ns of the specification at the fast corner:
-`u_pair3` sees the clock 0.160 ns before the top's registers. Four
-different attempts have missed that target. The kit's antenna deck, with
-a diode counted only where it is joined at or below the layer judged,
-finds two gates inside SRAMs over its ratio of 200 (227 and 239) on the
-merged GDS. The partition's layout is shown in
+That build is not released. Its SRAM inputs pass the kit's antenna deck,
+but two of the project's own checks miss on its layout, both worse than
+on release 1.3's; each stands in `signoff/pending` and under Open
+items with its cause. The antenna deck, with a diode counted only where
+it is joined at or below the layer judged, finds one gate over its ratio
+on the merged GDS (1,153, behind `scan_in[2]` of `u_pair3`, whose top net
+runs 610 um on Metal3 with its diodes joined only on Metal4). Flat timing
+across the hierarchy misses setup by 0.010 ns on the same net, and the
+partitions' clock arrival misses the 0.15 ns of the specification at both
+corners: `u_pair3` sees the clock 0.216 ns before the top's registers at
+fast (release 1.3: 0.160), `u_pair0` 0.154 ns before at slow. The
+partition's layout is shown in
 [doc/images/sgm_pair_routed.png](doc/images/sgm_pair_routed.png).
 
 ## RTL freeze and outline
@@ -59,39 +62,40 @@ fails on the RTL of release 1.2. The outline is still the one frozen at
 
 ## Targets and measured results
 
-Measured figures after routing come from the build of release 1.3, with
-the top from its second build (run record release-1.3). Figures before the
-clock tree use ideal clocks and placement parasitics and are estimates.
-Runs are described in [runs/README.rst](runs/README.rst).
+Measured figures after routing come from the first build of release 1.4
+(run record release-1.4-build-1), which is not released; release 1.3's
+figures are in its run record. Figures before the clock tree use ideal
+clocks and placement parasitics and are estimates. Runs are described in
+[runs/README.rst](runs/README.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup, every mode and corner | 8.680 ns, 5% OCV, 0.26 ns | `sgm_pair` +0.200 ns at slow; `yerres_sgm` +0.346 ns at slow (sign-off, partitions by their views); +0.200 ns flat, inside a partition | release 1.3 |
-| Hold, every corner | 0.05 ns uncertainty | `sgm_pair` +0.021 ns; `yerres_sgm` +0.046 ns (sign-off); +0.021 ns flat | release 1.3 |
-| Clock arrival, partitions against the top | within 0.15 ns at every corner | -0.144 to +0.101 ns at slow, -0.160 to -0.019 ns at fast (`u_pair3` at fast over 0.15) (flat timing) | release 1.3 |
-| Clock-domain crossings | every crossing through a listed synchronizer | pass at both levels (sign-off's crossing check) | release 1.3 |
-| Port skew, partition | 0.5 ns | 0.347 ns | release 1.3 |
-| Profiles per second per pair | at least 1,700 | 1,731 (bench `workload`, RTL) | release 1.3 |
-| Partition cells | 34,000 expected (the limits' `cells`); sign-off's bar is 1.5 times that, 51,000 | 36,947 after synthesis (sign-off figure synth_cells; `DISPARITIES` = 24) | release 1.3 |
-| Top cells | 26,000 expected (the limits' `cells`); sign-off's bar is 1.5 times that, 39,000 | 17,467 after synthesis (sign-off figure synth_cells) | release 1.3 |
-| Utilization, placed | 54% partition, 52% top logic | 54.1%, 51.2% in the outline frozen at 53.9% and 51.6% | release 1.3 |
-| Utilization, final | reported beside the placed figure | `sgm_pair` 60.5%; top-logic region 55.9% | release 1.3 |
-| Outline | 7:1 strip, channels at most 50 um | 7923.04 x 1103.76 um (7.18:1), 40.32 um channels, as frozen | release 1.3 |
-| Routing overflow, router DRC | none | no global-routing overflow at either level; the top's routed ECOs route incrementally with overflow allowed, and 0 router violations remain at both levels | release 1.3 |
-| Antenna | none | sign-off's check passes at both levels; on the merged GDS the kit's deck, with a diode counted only where joined at or below the layer, finds two gates over the ratio of 200, behind SRAM inputs: 227 in the partition and 239 at the top (none in release 1.2) | release 1.3 |
-| Spares within 150 um of every cell | about 1% of cell area | `sgm_pair` 1.05% of cell area, 134.6 um at worst; top 1.32%, 141.2 um at worst | release 1.3 |
-| Decap or fill in every free site | 100% | 100% at both levels | release 1.3 |
-| Power at peak (all four pairs streaming while a set drains) |  | `sgm_pair` 77.9 mW in the window of bench `workload`; `yerres_sgm` 330.5 mW (each partition counted at its own run's 77.86 mW, an estimate) | release 1.3 |
-| Static IR drop at peak | 0.6% partition, 1.0% top | `sgm_pair` 0.185% VDD, 0.059% VSS; `yerres_sgm` 0.38% VDD, 0.42% VSS at six TopMetal2 taps per rail | release 1.3 |
-| Capacitance, slew, fanout | Liberty limits | `sgm_pair` passes (worst capacitance `place13545/X` 275.8 fF against 300 at slow, worst slew `A_DIN[55]` 0.541 ns against 0.595); `yerres_sgm` passes | release 1.3 |
-| Parasitics of every routed net | complete | passes at both levels; every loaded net of the top is read whole | release 1.3 |
-| DRC, LVS | clean | `sgm_pair` DRC and LVS pass on its filled GDS; top DRC (main rules; sign-off runs the kit's extra rules only below 10,000 cells) and LVS pass on the merged, filled GDS with the partition taken from its own run | release 1.3 |
-| Scan shift through every chain | passes | `sgm_pair` 8 chains of 565 to 568 flops, 0 errors; top chains 0 to 7 through the four partitions, 0 errors | release 1.3 |
-| Four-state reset, BIST on the final netlists | pass | four-state reset passes; March C- passes fault-free and with one stuck cell in each of the 20 macros, exactly that macro failing, from APB and from the pin (`bist_done` after 5,143 and 5,138 cycles) | release 1.3 |
-| Gate simulation | every run passes | `sgm_pair` passes; `yerres_sgm` passes | release 1.3 |
-| RTL against the final netlist | proved | `sgm_pair` passes, with 60 of 15,305 compare points (`u_winner.best_index` and others) resting on 20,000 random cycles rather than a proof; `yerres_sgm` passes, with 4 of 11,581 (`u_registration.wear` bits) resting on random cycles | release 1.3 |
-| Bench coverage, lines and branches | 90% | `sgm_pair` 99.7% and 99.4% by the top-level bench alone; `yerres_sgm` 99.5% and 98.7% by the top-level bench alone | release 1.3 |
-| Mutants caught, all and control | 85% and 70% | `sgm_pair` 30 of 30 and 19 of 20 by the top-level bench alone, which a release counts (30 and 20 of 20 with the extra benches); `yerres_sgm` 28 of 30 and 20 of 20 (28 of 30 and 17 of 20 by the top-level bench alone) | release 1.3 |
+| Core clock, setup, every mode and corner | 8.680 ns, 5% OCV, 0.26 ns | `sgm_pair` +0.141 ns at slow; `yerres_sgm` +0.310 ns at slow (sign-off, partitions by their views); flat -0.010 ns from `scan_in[2]` into `u_pair3` in `func` and `bist` at slow (over), +0.141 ns inside a partition | release 1.4, first build |
+| Hold, every corner | 0.05 ns uncertainty | `sgm_pair` +0.023 ns; `yerres_sgm` +0.061 ns (sign-off); +0.061 ns flat | release 1.4, first build |
+| Clock arrival, partitions against the top | within 0.15 ns at every corner | -0.154 to +0.134 ns at slow, -0.216 to -0.062 ns at fast (`u_pair0` at slow and `u_pair3` at fast over 0.15) (flat timing) | release 1.4, first build |
+| Clock-domain crossings | every crossing through a listed synchronizer | pass at both levels (sign-off's crossing check) | release 1.4, first build |
+| Port skew, partition | 0.5 ns | 0.348 ns | release 1.4, first build |
+| Profiles per second per pair | at least 1,700 | 1,731 (bench `workload`, RTL) | release 1.4, first build |
+| Partition cells | 34,000 expected (the limits' `cells`); sign-off's bar is 1.5 times that, 51,000 | 36,947 after synthesis (sign-off figure synth_cells; `DISPARITIES` = 24) | release 1.4, first build |
+| Top cells | 26,000 expected (the limits' `cells`); sign-off's bar is 1.5 times that, 39,000 | 17,467 after synthesis (sign-off figure synth_cells) | release 1.4, first build |
+| Utilization, placed | 54% partition, 52% top logic | 54.1%, 51.3% in the outline frozen at 53.9% and 51.6% | release 1.4, first build |
+| Utilization, final | reported beside the placed figure | `sgm_pair` 60.5%; top-logic region 56.1% | release 1.4, first build |
+| Outline | 7:1 strip, channels at most 50 um | 7923.04 x 1103.76 um (7.18:1), 40.32 um channels, as frozen | release 1.4, first build |
+| Routing overflow, router DRC | none | no global-routing overflow at either level; the top's routed ECOs route incrementally with overflow allowed, and 0 router violations remain at both levels | release 1.4, first build |
+| Antenna | none | sign-off's check passes at both levels; on the merged GDS the kit's deck, with a diode counted only where joined at or below the layer, finds one gate over the ratio of 200: 1,153 behind `scan_in[2]` of `u_pair3`; the SRAM inputs pass (release 1.3: 227 and 239 inside SRAMs) | release 1.4, first build |
+| Spares within 150 um of every cell | about 1% of cell area | `sgm_pair` 1.05% of cell area, 134.6 um at worst; top 1.28%, 141.1 um at worst | release 1.4, first build |
+| Decap or fill in every free site | 100% | 100% at both levels | release 1.4, first build |
+| Power at peak (all four pairs streaming while a set drains) |  | `sgm_pair` 77.8 mW in the window of bench `workload`; `yerres_sgm` 330.7 mW (each partition counted at its own run's 77.83 mW, an estimate) | release 1.4, first build |
+| Static IR drop at peak | 0.6% partition, 1.0% top | `sgm_pair` 0.184% VDD, 0.058% VSS; `yerres_sgm` 0.39% VDD, 0.43% VSS at six TopMetal2 taps per rail | release 1.4, first build |
+| Capacitance, slew, fanout | Liberty limits | `sgm_pair` passes (worst capacitance `output4587/X` 283.6 fF against 300 at slow, worst slew `A_DIN[9]` 0.564 ns against 0.595); `yerres_sgm` passes | release 1.4, first build |
+| Parasitics of every routed net | complete | passes at both levels; every loaded net of the top is read whole | release 1.4, first build |
+| DRC, LVS | clean | `sgm_pair` DRC and LVS pass on its filled GDS; top DRC (main rules; sign-off runs the kit's extra rules only below 10,000 cells) and LVS pass on the merged, filled GDS with the partition taken from its own run | release 1.4, first build |
+| Scan shift through every chain | passes | `sgm_pair` 8 chains of 565 to 568 flops, 0 errors; top chains 0 to 7 through the four partitions, 0 errors | release 1.4, first build |
+| Four-state reset, BIST on the final netlists | pass | four-state reset passes; March C- passes fault-free and with one stuck cell in each of the 20 macros, exactly that macro failing, from APB and from the pin (`bist_done` after 5,143 and 5,138 cycles) | release 1.4, first build |
+| Gate simulation | every run passes | `sgm_pair` passes; `yerres_sgm` passes | release 1.4, first build |
+| RTL against the final netlist | proved | `sgm_pair` passes, with 60 of 15,305 compare points (`u_winner.best_index` and others) resting on 20,000 random cycles rather than a proof; `yerres_sgm` passes, every compare point proved | release 1.4, first build |
+| Bench coverage, lines and branches | 90% | `sgm_pair` 99.7% and 99.4% by the top-level bench alone; `yerres_sgm` 99.5% and 98.7% by the top-level bench alone | release 1.4, first build |
+| Mutants caught, all and control | 85% and 70% | `sgm_pair` 30 of 30 and 19 of 20 by the top-level bench alone, which a release counts (30 and 20 of 20 with the extra benches); `yerres_sgm` 28 of 30 and 20 of 20 (28 of 30 and 17 of 20 by the top-level bench alone) | release 1.4, first build |
 
 `DISPARITIES` is 24 rather than the planned 32: at 32 the partition had
 46,550 cells after synthesis, and 24 is the accepted value nearest the plan
@@ -150,6 +154,7 @@ empty `HOME`, all ended `12 passed, 0 failed`:
 | 4751910 | 3, 2, 2, lowest priority | shared with the release 1.3 build | 745 s |
 | bcf6964 | 7, 4, 4 (default) | idle | 582 s |
 | 8b7087c | 7, 4, 4 (default) | idle | 799 s |
+| fefed23 | 3, 2, 2, lowest priority | shared with the layout build of release 1.4 | 924 s |
 
 Both levels' function runs use the top-level bench `yerres_sgm_tb` (the
 partition is tested where it stands, as `dut.u_pair0` to `dut.u_pair3`) and
@@ -225,36 +230,45 @@ everything that is generated.
 | `doc` | specification, interface, design review |
 | `runs` | run table and records |
 
-## Release 1.3
+## Release 1.4, first build
 
 | Item | Value |
 |---|---|
-| Commit built | 33aa7c0 for `sgm_pair`; the top with the flow of 49cad74, laid out again from placement in its second build (its synthesis and floorplan are those of the first, whose inputs did not change) |
-| Build | `sgm_pair` from its sources with an empty `build` folder, 100 min to its filled GDS and views; the top's second build by `make top-route` and `make top`, 73 min from placement to the merged, filled GDS |
+| Commit built | fefed23, both levels, by one `make signoff` in a fresh clone with an empty `build` folder |
+| Build | `sgm_pair` from its sources to its filled GDS and views in 113 min; the top from synthesis to the merged, filled GDS in 94 min after the partition's views (26 of them the top's fill); the two `signoff run`s of `scripts/signoff_all.sh` in 36 and 50 min, at the pinned 8 threads of the flow and 14 of sign-off |
+| `signoff run signoff/sgm_pair.toml --record` | SIGNOFF PASS, 29 groups |
 | `signoff run signoff/sgm_pair.toml --release` | SIGNOFF PASS, 30 groups |
 | `signoff run signoff/yerres_sgm.toml --record` | SIGNOFF PASS, 30 groups |
-| `signoff run signoff/yerres_sgm.toml --release` | SIGNOFF PASS, 31 groups |
-| Own checks | scan shift of both levels, four-state reset, BIST fault injection, layout targets, spare and fill checks of both levels: pass; flat timing (clock arrival at fast, `u_pair3` -0.160 ns): fail; the antenna deck on the merged GDS (`scripts/antenna_strict.sh`): fail, two gates behind SRAM inputs at 227 and 239 |
-| Tag | `v1.3`, on the commit that adds the CI run of 8b7087c to the table under Test |
-| Record | [runs/release-1.3.rst](runs/release-1.3.rst); the worst flat paths and the clock arrivals are in [runs/release-1.3-paths.txt](runs/release-1.3-paths.txt) |
+| `signoff run signoff/yerres_sgm.toml --release` | not run, since the build is not released |
+| Own checks | scan shift of both levels, four-state reset, BIST fault injection, layout targets, spare and fill checks of both levels: pass; flat timing: fail (setup -0.010 ns from `scan_in[2]` into `u_pair3`; clock arrival `u_pair3` -0.216 ns at fast, `u_pair0` -0.154 ns at slow); the antenna deck on the merged GDS (`scripts/antenna_strict.sh`): fail, one gate at 1,153 behind `scan_in[2]` of `u_pair3`, none behind an SRAM input; on the partition's GDS alone: pass. Each step also ran on its own beside the top's sign-off, on the same layouts (run record) |
+| Released | no: the antenna deck fails on the merged GDS and flat timing is worse than release 1.3's (Open items) |
+| Record | [runs/release-1.4-build-1.rst](runs/release-1.4-build-1.rst); the worst flat paths and the clock arrivals are in [runs/release-1.4-build-1-paths.txt](runs/release-1.4-build-1-paths.txt) |
 
-The top's first build of this release, with the flow of 33ceb8d, was
-SIGNOFF OPEN on crossings: its scan chain 7 ended on the second of the four
-stages that carry the core reset to `pclk`. The stitcher now bars every
-stage of such a chain but the last.
+The SRAM LEFs that the flow reads are copies written by
+`flow/sram_lef.py`, whose input gate areas are scaled by (200 - inner) /
+200, inner being the pin's own cumulative ratio (`ANTENNAMAXAREACAR`):
+`check_antennas` sums only the routed wire at a macro's input, and the
+deck counts the wire inside the SRAM as well. Sign-off and the hand-off
+views read the kit's LEFs.
 
 Earlier ECO scripts and patches: none that this layout no longer uses;
 every script of the layout flow runs in it.
 
-Release 1.2 (tag `v1.2`, commit a9f7fc1, [runs/release-1.2.rst](runs/release-1.2.rst))
-was signed off by `signoff run` at both levels and passed the antenna
-deck on the merged GDS; its flat timing missed the clock arrival at fast
-(`u_pair3` at -0.185 ns). Release 1.1 (tag `v1.1`, commit 8334e50,
-[runs/release-1.1.rst](runs/release-1.1.rst)) missed the antenna deck
-on the merged GDS (19 gates over 200, up to 2,151), and release 1.0 (tag
-`v1.0`, commit bbde4a9, [runs/release-1.0.rst](runs/release-1.0.rst))
-also missed the top's spare check and had no Metal5 straps in the
-channels.
+Release 1.3 (commit 988f2dd, [runs/release-1.3.rst](runs/release-1.3.rst))
+is the last release. It was signed off by `signoff run` at both levels,
+with `--record` and `--release`; its flat timing missed only the clock
+arrival (`u_pair3` at -0.160 ns at fast, setup +0.200 ns, hold +0.021 ns),
+and the antenna deck on its merged GDS found two gates inside SRAMs over
+200, at 227 behind `A_ADDR[4]` of the partition's first T2B SRAM and at
+239 behind `A_ADDR[7]` of the top's range SRAM (its records named the
+neighbouring pins `A_BIST_ADDR[5]` and `A_BIST_MEN`). Release 1.2
+(commit a9f7fc1, [runs/release-1.2.rst](runs/release-1.2.rst)) passed
+the antenna deck on the merged GDS; its flat timing missed the clock
+arrival at fast (`u_pair3` at -0.185 ns). Release 1.1 (commit 8334e50,
+[runs/release-1.1.rst](runs/release-1.1.rst)) missed the antenna deck on
+the merged GDS (19 gates over 200, up to 2,151), and release 1.0 (commit
+bbde4a9, [runs/release-1.0.rst](runs/release-1.0.rst)) also missed the
+top's spare check and had no Metal5 straps in the channels.
 
 ## Open items
 
@@ -262,44 +276,50 @@ Each miss of a sign-off run is listed in `signoff/pending` with its figure,
 and so is each miss of the project's own checks (under a key without a
 colon).
 
-- Clock arrival (R10): the partitions see the clock -0.144 to +0.101 ns from
-  the top's registers at slow and -0.160 to -0.019 ns at fast (flat timing,
-  release 1.3, second top build), against 0.15. Their order reverses between
-  the corners: the clock reaches `u_pair0` over three trunk hops of 1,676
-  um, mostly wire delay, and `u_pair3` over none, and the trims that make up
-  the difference are cells, which slow down more than wire from fast to
-  slow. One trim count per spine leaf fits one corner. Four attempts (trims
-  on a trial route, a wide trunk rule, the routed clock ECO, and the clock
-  ECO on corrected views in top-route-7) have missed it. The best figure is
-  `u_pair3` at -0.157 ns at fast, in top-route-12, a build not from a clean
-  checkout. Flat hold passes with +0.021 ns. Matched branches with equal
-  buffer counts and equal wire from a common point were not built. By the
-  floorplan (reasoning, not a run): buffers stand only in the channels and
-  the top-logic region, and a partition is crossed only in its Metal5
-  corridor, so each hop across a partition is one pitch long, and a detour
-  along the corridor adds hops two at a time. Equal wire would need up to
-  three extra pitch-long hops for `u_pair3` inside the top-logic region
-  (1,161 x 1,089 um), which a chain of such hops that ends back at the
-  channel does not fit.
-- Antennas behind SRAM inputs: the kit's deck on the merged GDS, with a
-  diode counted only where it is joined at or below the layer judged
-  (`scripts/antenna_strict.sh`), finds two gates over the ratio of 200 in
-  release 1.3, both inside SRAMs: at `A_BIST_ADDR[5]` of the partition's
-  first T2B SRAM at 227 on Metal2 and above (the same gate shows in the
-  partition's GDS alone), and at `A_BIST_MEN` of the top's range SRAM at
-  239 on Metal4 and above. `check_antennas`, which the flow's antenna
-  repair and the pin ECO read, puts the same pins at 0.66 and 40; why it
-  and the deck differ there was not settled. A diode beside every SRAM
-  input whose LEF states 5 um2 or more of the SRAM's own wire, added in the
-  partition's pin ECO, left one partition gate at 217 but put `A_ADDR[3]`
-  over its slew limit at sign-off (0.690 ns against 0.595), so that
-  layout was not taken. The nets across a partition's edge, which read up
-  to 240 in the first top build, pass now that a net a partition drives
-  gets edge diodes however short. Sign-off's own antenna check passes, but
-  notes that the inputs of `sgm_pair` are not checked, since the
-  partition's LEF, which the top's flow and sign-off read, carries no
-  `ANTENNAGATEAREA`. The block LEF of `make views` does carry antenna
-  areas, but the partition's abstract does not yet.
+- Clock arrival (R10): the partitions see the clock -0.154 to +0.134 ns from
+  the top's registers at slow and -0.216 to -0.062 ns at fast (flat timing,
+  release 1.4, first build), against 0.15: `u_pair0` misses at slow and
+  `u_pair3` at fast. Release 1.3 had -0.144 to +0.101 and -0.160 to
+  -0.019, and its first top build -0.215 at fast; the balance moves by
+  some 0.05 ns from one build of the top to the next. Their order
+  reverses between the corners: the clock reaches `u_pair0` over three
+  trunk hops of 1,676 um, mostly wire delay, and `u_pair3` over none, and
+  the trims that make up the difference are cells, which slow down more
+  than wire from fast to slow. One trim count per spine leaf fits one
+  corner. Four attempts (trims on a trial route, a wide trunk rule, the
+  routed clock ECO, and the clock ECO on corrected views in top-route-7)
+  have missed it. The best figure is `u_pair3` at -0.157 ns at fast, in
+  top-route-12, a build not from a clean checkout. Matched branches with
+  equal buffer counts and equal wire from a common point were not built.
+  By the floorplan (reasoning, not a run): buffers stand only in the
+  channels and the top-logic region, and a partition is crossed only in
+  its Metal5 corridor, so each hop across a partition is one pitch long,
+  and a detour along the corridor adds hops two at a time. Equal wire
+  would need up to three extra pitch-long hops for `u_pair3` inside the
+  top-logic region (1,161 x 1,089 um), which a chain of such hops that
+  ends back at the channel does not fit.
+- Flat setup: `scan_in[2]` to `u_pair3/u_chain.west_data[13]` misses by
+  0.010 ns in `func` and `bist` at slow (flat timing, release 1.4, first
+  build; release 1.3: +0.200 ns at worst). The top's net from the
+  `scan_in[2]` buffer at the die's east edge runs about 1,180 um to the
+  partition pin, mostly on Metal3. Sign-off of the top, which reads the
+  partition by its timing view, does not see the path whole.
+- Antenna at a partition input: the kit's deck on the merged GDS finds the
+  first cell behind `scan_in[2]` of `u_pair3` at 1,153 on Metal3 (release
+  1.4, first build). The top's net reaches the partition pin over about
+  610 um of Metal3, and its two edge diodes join it only through a Metal4
+  jumper. The top's `check_antennas` cannot judge a partition input, since
+  the partition's LEF states no gate area for it (sign-off's antenna check
+  notes that the inputs of `sgm_pair` are not checked); the top's flow
+  puts a diode beside each partition input and each gate a partition
+  drives, which the router may join on any layer. Given a gate area on
+  each input, `check_antennas` reports exactly this net. The mend, not yet
+  made, is the partition's abstract stating each input's gate area and
+  inner wire, as the SRAM LEFs now do for the flow. The block LEF of `make
+  views` does carry antenna areas.
+- The flow's antenna check judges an SRAM input by the kit LEF's figures
+  for the wire and gates inside the macro (`flow/sram_lef.py`); where the
+  LEF understated them, only the deck on the merged GDS would show it.
 - The repair after the tree times against a trial route that leaves the
   partitions' clock pins up to 1.6 ns from the balance that the clock ECO
   draws on the routed wires. Padding the pixel inputs for it overflowed
@@ -308,11 +328,13 @@ colon).
   an input buffer into a delay cell where a pixel input misses hold. The
   trial route itself is not fixed. The top's routed ECOs route
   incrementally with overflow allowed (11 overflows in the strip above
-  `u_pair0` after the timing ECO of release 1.3's first top build; in the
+  `u_pair0` after the timing ECO of release 1.3's first top build; in its
   second, each of the three routed ECOs ended its incremental route with
-  congestion, GRT-0115, whose count the router does not print), and
-  sign-off's routing check judges what the detailed router leaves.
-- The pin ECO's second pass adds edge diodes (63 in release 1.3) where
+  congestion, GRT-0115, whose count the router does not print; in release
+  1.4's first build none did), and sign-off's routing check judges what
+  the detailed router leaves.
+- The pin ECO's second pass adds edge diodes (25 in release 1.4's first
+  build) where
   legalization left none of a net's diodes within 20 um of its site, and
   no third pass reads the pins after them; sign-off's electrical check
   judges the result.
@@ -321,5 +343,5 @@ colon).
   in doc/verification.rst: `test_mode` low for the access crossing, and a
   structural step from the compared signals to every output.
 - Equivalence of RTL and final netlist rests on random simulation for a
-  few compare points (60 in the partition, 4 at the top, release 1.3), which sign-off's
+  few compare points (60 in the partition and none at the top in release 1.4's first build; 4 at the top in release 1.3), which sign-off's
   proof leaves undecided.
