@@ -2,32 +2,32 @@ name,figure,value
 sgm_pair,bench_peak_from_ns,1.50473e+06
 sgm_pair,bench_peak_to_ns,1.51919e+06
 sgm_pair,bench_profiles_per_second,1731
-sgm_pair,cell_area_um2,699723
+sgm_pair,cell_area_um2,699584
 sgm_pair,core_area_um2,1.75758e+06
 sgm_pair,die_area_um2,1.78032e+06
-sgm_pair,excepted_endpoints,1294
+sgm_pair,excepted_endpoints,1296
 sgm_pair,exceptions,7
-sgm_pair,hold_slack_ns,0.020558
+sgm_pair,hold_slack_ns,0.0228
 sgm_pair,max_delays_ns,48.68
 sgm_pair,period_ns,8.68
-sgm_pair,power_mw,77.8612
-sgm_pair,setup_slack_ns,0.200089
+sgm_pair,power_mw,77.8336
+sgm_pair,setup_slack_ns,0.141398
 sgm_pair,synth_cells,36947
-sgm_pair,timed_endpoints,31107
-sgm_pair,wire_length_um,2.31866e+06
+sgm_pair,timed_endpoints,31108
+sgm_pair,wire_length_um,2.32305e+06
 yerres_sgm,bench_peak_from_ns,1.50473e+06
 yerres_sgm,bench_peak_to_ns,1.51919e+06
 yerres_sgm,bench_profiles_per_second,1731
-yerres_sgm,cell_area_um2,449216
+yerres_sgm,cell_area_um2,448531
 yerres_sgm,core_area_um2,8.66401e+06
 yerres_sgm,die_area_um2,8.74513e+06
-yerres_sgm,excepted_endpoints,7232
+yerres_sgm,excepted_endpoints,7214
 yerres_sgm,exceptions,17
-yerres_sgm,hold_slack_ns,0.046458
+yerres_sgm,hold_slack_ns,0.06125
 yerres_sgm,max_delays_ns,68.68
 yerres_sgm,period_ns,8.68
-yerres_sgm,power_mw,330.464
-yerres_sgm,setup_slack_ns,0.345915
+yerres_sgm,power_mw,330.664
+yerres_sgm,setup_slack_ns,0.309708
 yerres_sgm,synth_cells,17467
-yerres_sgm,timed_endpoints,27020
-yerres_sgm,wire_length_um,1.29685e+06
+yerres_sgm,timed_endpoints,27011
+yerres_sgm,wire_length_um,1.29348e+06
