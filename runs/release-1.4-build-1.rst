@@ -265,7 +265,11 @@ The steps of ``scripts/signoff_all.sh`` other than the two sign-offs also
 ran on their own beside the top's sign-off, on the same layouts (the
 build's folders read through links), so that their results were in before
 the end of ``make signoff``; the strict antenna deck ran on its own on the
-top's GDS as soon as it was written. @@MAKEOWN@@
+top's GDS as soon as it was written. Within ``make signoff``, after the two sign-offs, flat timing and the scan
+shift of both levels gave the same results (the same misses, clock
+arrivals and bit counts); its four-state reset, BIST fault injection,
+targets, spares and antenna steps had not ended when this record was
+written, and their results there are not recorded.
 
 .. list-table::
    :header-rows: 1
@@ -325,6 +329,17 @@ The top's registers see the clock 0.571 ns later at slow (7.535 against
 6.964 ns) and 0.333 ns later at fast; the partition's own mean latency
 moved by 8 ps (1.492 against 1.484 ns at slow). The partition's new views
 changed the top's placement and tree from the start, and the clock ECO
-balanced a different tree; why its balance came out 0.056 ns worse at fast
-was not traced. At fast it is worse than release 1.3's 0.160 ns by 0.056
+balanced a different tree. It started from trims of 0, 9, 31 and 48 and
+a chain of 44 buffers (release 1.3: 0, 16, 29, 47 and 42), with the
+partitions 1.818, 1.356 ns early and 0.252, 1.163 ns late at slow, and
+ended at trims of 18, 23, 30 and 39, expecting a worst error of 0.277 ns
+(release 1.3: 14, 19, 25, 33 and 0.202 ns):
+
+.. code-block:: text
+
+   clock_eco: routed, trims 0 9 31 48, chain 44, partition less top (slow/fast) ns: u_pair0 -1.818/-0.758, u_pair1 -1.356/-0.677, u_pair2 +0.252/-0.096, u_pair3 +1.163/+0.117
+   clock_eco: one trim 0.097/0.042 ns, one chain buffer 0.102/0.045 ns
+   clock_eco: chain +0, trims 18 14 -1 -9, expected worst error 0.277 ns
+
+Why the tree builder left the partitions this far apart was not traced. At fast it is worse than release 1.3's 0.160 ns by 0.056
 ns, and at slow ``u_pair0`` now misses too.

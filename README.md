@@ -24,12 +24,12 @@ top's GDS merging the partition's own filled GDS, and `signoff run` reads
 SIGNOFF PASS for both levels.
 
 That build is not released. Its SRAM inputs pass the kit's antenna deck,
-but two of the project's own checks miss on its layout, both worse than
-on release 1.3's; each stands in `signoff/pending` and under Open
-items with its cause. The antenna deck, with a diode counted only where
+but two of the project's own checks miss on its layout, as they did on
+release 1.3's, flat timing by more; each stands in `signoff/pending` and
+under Open items with its cause. The antenna deck, with a diode counted only where
 it is joined at or below the layer judged, finds one gate over its ratio
 on the merged GDS (1,153, behind `scan_in[2]` of `u_pair3`, whose top net
-runs 610 um on Metal3 with its diodes joined only on Metal4). Flat timing
+runs about 610 um on Metal3 with its diodes joined only on Metal4). Flat timing
 across the hierarchy misses setup by 0.010 ns on the same net, and the
 partitions' clock arrival misses the 0.15 ns of the specification at both
 corners: `u_pair3` sees the clock 0.216 ns before the top's registers at
@@ -240,7 +240,7 @@ everything that is generated.
 | `signoff run signoff/sgm_pair.toml --release` | SIGNOFF PASS, 30 groups |
 | `signoff run signoff/yerres_sgm.toml --record` | SIGNOFF PASS, 30 groups |
 | `signoff run signoff/yerres_sgm.toml --release` | not run, since the build is not released |
-| Own checks | scan shift of both levels, four-state reset, BIST fault injection, layout targets, spare and fill checks of both levels: pass; flat timing: fail (setup -0.010 ns from `scan_in[2]` into `u_pair3`; clock arrival `u_pair3` -0.216 ns at fast, `u_pair0` -0.154 ns at slow); the antenna deck on the merged GDS (`scripts/antenna_strict.sh`): fail, one gate at 1,153 behind `scan_in[2]` of `u_pair3`, none behind an SRAM input; on the partition's GDS alone: pass. Each step also ran on its own beside the top's sign-off, on the same layouts (run record) |
+| Own checks | scan shift of both levels, four-state reset, BIST fault injection, layout targets, spare and fill checks of both levels: pass; flat timing: fail (setup -0.010 ns from `scan_in[2]` into `u_pair3`; clock arrival `u_pair3` -0.216 ns at fast, `u_pair0` -0.154 ns at slow); the antenna deck on the merged GDS (`scripts/antenna_strict.sh`): fail, one gate at 1,153 behind `scan_in[2]` of `u_pair3`, none behind an SRAM input; on the partition's GDS alone: pass. These results are of each step run on its own, on the same layouts, beside the top's sign-off (run record) |
 | Released | no: the antenna deck fails on the merged GDS and flat timing is worse than release 1.3's (Open items) |
 | Record | [runs/release-1.4-build-1.rst](runs/release-1.4-build-1.rst); the worst flat paths and the clock arrivals are in [runs/release-1.4-build-1-paths.txt](runs/release-1.4-build-1-paths.txt) |
 
