@@ -265,11 +265,14 @@ The steps of ``scripts/signoff_all.sh`` other than the two sign-offs also
 ran on their own beside the top's sign-off, on the same layouts (the
 build's folders read through links), so that their results were in before
 the end of ``make signoff``; the strict antenna deck ran on its own on the
-top's GDS as soon as it was written. Within ``make signoff``, after the two sign-offs, flat timing and the scan
-shift of both levels gave the same results (the same misses, clock
-arrivals and bit counts); its four-state reset, BIST fault injection,
-targets, spares and antenna steps had not ended when this record was
-written, and their results there are not recorded.
+top's GDS as soon as it was written. Within ``make signoff``, after the two sign-offs, flat timing, the scan
+shift of both levels, the four-state reset, BIST fault injection (782 s),
+the layout targets and the spare checks gave the same results as the
+steps run beside it (the same misses, clock arrivals, bit counts, cycles
+and percentages). Its last step, the antenna deck on the merged GDS, had
+not ended when this record was written, and its result there is not
+recorded; the same script on the same GDS, run beside it, is the FAIL
+below.
 
 .. list-table::
    :header-rows: 1
