@@ -52,7 +52,7 @@ pair_cts_inputs := flow/post_cts.tcl flow/clock_split.tcl flow/sgm_pair/balance.
 pair_grt_inputs := flow/route.mk flow/sgm_pair/pre_global_route.tcl
 pair_route_inputs := flow/detail_route.mk flow/decap.tcl
 pair_final_inputs :=
-pair_views_inputs := flow/abstract.tcl flow/abstract_lef.py flow/rc.tcl flow/sgm_pair/keep_out.mk constraints/sgm_pair.sdc
+pair_views_inputs := flow/abstract.tcl flow/abstract_lef.py flow/block_lef.py flow/port_list.tcl flow/rc.tcl flow/sgm_pair/keep_out.mk constraints/sgm_pair.sdc
 pair_abstract_inputs := flow/abstract.tcl flow/abstract_lef.py flow/rc.tcl flow/sgm_pair/keep_out.mk
 
 $(pair_stamps)/synth.hash: FORCE
@@ -144,7 +144,9 @@ $(pair_stamps)/abstract.done: $(pair_stamps)/abstract.hash $(pair_stamps)/place.
 	cp $< $@
 
 # The routed views, which the top's sign-off reads, come from the final
-# database and its extracted parasitics, again one corner a session.
+# database and its extracted parasitics, again one corner a session. Their
+# abstract states each pin's antenna figures, so that the top's antenna
+# check and repair judge the gates behind the partition's inputs.
 pair_views := $(BUILD)/views
 $(pair_stamps)/views.done: $(pair_stamps)/views.hash $(pair_stamps)/final.done $(pair_stamps)/fill.done
 	mkdir -p $(pair_views)
@@ -155,7 +157,10 @@ $(pair_stamps)/views.done: $(pair_stamps)/views.hash $(pair_stamps)/final.done $
 	  $(OPENROAD) -exit -no_init -threads 8 flow/abstract.tcl > $(pair_views)/abstract_$$corner.log 2>&1 \
 	  || exit 1; \
 	done
-	python3 flow/abstract_lef.py $(pair_views)/sgm_pair_shapes.lef $(pair_views)/sgm_pair.lef $(PAIR_OPEN_BANDS)
+	python3 flow/abstract_lef.py $(pair_views)/sgm_pair_shapes.lef $(pair_views)/sgm_pair.lef $(PAIR_OPEN_BANDS) \
+	  --antenna $(pair_views)/sgm_pair_ports.txt $(pair_views)/sgm_pair_antenna.txt \
+	  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 	cp $(pair_results)/6_final_filled.gds $(pair_views)/sgm_pair.gds
 	cp $(pair_results)/6_final.v $(pair_views)/sgm_pair.v
 	cp $(pair_results)/6_final.spef $(pair_views)/sgm_pair.spef

@@ -161,3 +161,29 @@ if {[llength $kept]} {
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_factor 0 $out/${design}_shapes.lef
 }
+
+# antenna figures of the routed ports
+# The port list gives each port's cell pins and wires; the antenna report
+# gives each input's gates with the ratios of the partition's own wire,
+# layer by layer, for flow/abstract_lef.py.
+if {$corner eq "slow" && [info exists ::env(ABSTRACT_SPEF)]} {
+  source [file dirname [file normalize [info script]]]/port_list.tcl
+  write_port_list $out/${design}_ports.txt
+  set report [open $out/${design}_antenna.txt w]
+  set single $out/${design}_antenna_net.txt
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    set net [[[ord::get_db_block] findBTerm $name] getNet]
+    file delete $single
+    check_antennas -verbose -net [$net getName] -report_file $single
+    if {![file exists $single]} {
+      error "abstract: no antenna report for the input $name"
+    }
+    set file [open $single]
+    puts $report "port $name"
+    puts -nonewline $report [read $file]
+    close $file
+  }
+  file delete $single
+  close $report
+}

@@ -44,7 +44,7 @@ $(block_views)/sgm_pair_%.lib: $(pair_stamps)/views.done
 	cp $(pair_views)/sgm_pair_$*.lib $@
 
 # abstract
-$(block_views)/yerres_sgm.lef: $(top_stamps)/final.done flow/block_lef.tcl flow/block_lef.py signoff/yerres_sgm.toml
+$(block_views)/yerres_sgm.lef: $(top_stamps)/final.done flow/block_lef.tcl flow/port_list.tcl flow/block_lef.py signoff/yerres_sgm.toml
 	mkdir -p $(block_checks)
 	BLOCK_ODB=$(top_results)/6_final.odb BLOCK_SHAPES=$(block_checks)/yerres_sgm_shapes.lef \
 	  BLOCK_PORTS=$(block_checks)/yerres_sgm_ports.txt \
