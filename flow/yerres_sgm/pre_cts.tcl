@@ -2,13 +2,16 @@ source $::env(FLOW_DIR)/yerres_sgm/legalize.tcl
 
 # partition clock spine
 # The tree builder cannot put a branch point on a partition, so the spine
-# is drawn here. A trunk of buffers, one in each channel, runs west at the
-# height of the partitions' Metal5 corridor, the only layer open across a
-# partition, so that each hop is a straight Metal5 wire. The trunk buffer
-# in each channel also feeds a leaf buffer beside the partition's clock
-# pin. The top's own registers hang on clk_top, whose tree is built by the
-# tree builder alone. Trim buffers ahead of the leaves and a chain ahead of
-# the top's tree are sized after the tree is built (balance.tcl).
+# is drawn here. A trunk of buffers, one in each channel at the height of
+# the partitions' Metal5 corridor, runs west. The global router takes each
+# layer's obstructions of a macro by their bounding box, so it sees no
+# corridor, and each hop runs round the partition: up its channel on
+# Metal4, along the north strip on Metal5 and down the next channel, some
+# 3,300 to 3,450 um. The trunk buffer in a channel also feeds the leaf
+# buffer beside the partition's clock pin. The top's own registers hang on
+# clk_top, whose tree is built by the tree builder alone. Trim buffers
+# ahead of the leaves and a chain ahead of the top's tree are sized after
+# the tree is built (balance.tcl).
 set block [ord::get_db_block]
 set ::spine_master [[ord::get_db] findMaster sg13g2_buf_16]
 set clock_net [[$block findBTerm clk] getNet]
@@ -65,14 +68,41 @@ foreach index {3 2 1 0} {
 }
 set first_trunk [$block findInst clk_spine_trunk_3]
 
+# return hop for u_pair3
+# Each hop is mostly wire, whose delay scales less between the corners
+# than a cell's, so that trims, being cells, match partitions with unlike
+# wire at one corner only. u_pair3, which had no hop, takes its clock from
+# a return buffer beside clk_spine_trunk_2, fed at the end of its trunk
+# hop, and a hop back, as the top's tree does: two hops, as u_pair1 has.
+# The same for u_pair2 (three hops) left it the furthest from the top in a
+# trial, so it keeps its one.
+set index 3
+set west [expr {$index - 1}]
+set return_buffer [spine_buffer clk_spine_return_$index [lindex $channel $west] [expr {$corridor_y + 15.12}]]
+[$return_buffer findITerm A] connect [$block findNet clknet_spine_trunk_$index]
+set return_net [spine_net clknet_spine_return_$index]
+[$return_buffer findITerm X] connect $return_net
+set leaf [$block findInst clk_spine_leaf_$index]
+set leaf_input [$leaf findITerm A]
+$leaf_input disconnect
+$leaf_input connect $return_net
+lappend spine_nets $return_net
+# The hop back has one gate at its end, and the router may run it on
+# Metal3 round a partition, joined to its driver only above: a diode
+# beside the leaf protects it, since the antenna repair leaves the
+# spine's nets alone.
+set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] clk_spine_diode_$index]
+[$diode findITerm A] connect $return_net
+set box [$leaf getBBox]
+$diode setLocation [$box xMin] [expr {[$box yMin] - [ord::microns_to_dbu 3.78]}]
+$diode setPlacementStatus PLACED
+global_connect
+
 # the top's own sinks on clk_top
-# The hops are long wires, which scale less between corners than cells:
-# a partition further along the trunk sees more wire in its clock, and
-# trims, being cells, can match it at one corner only. The top's tree
-# therefore takes its clock from a return buffer beside clk_spine_trunk_2,
-# one hop out, and a hop back to a root 200 um into the top region, so
-# that its wire lies amid the partitions' (about two hops against their
-# nought to three).
+# The top's tree takes its clock from a return buffer beside
+# clk_spine_trunk_2, one hop out, and a hop back to a root 200 um into the
+# top region, so that its wire lies amid the partitions' (about two hops
+# against their one to three).
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set top_return [spine_buffer clk_top_return [lindex $channel 2] [expr {$corridor_y + 7.56}]]
 [$top_return findITerm A] connect [$block findNet clknet_spine_trunk_3]
@@ -99,11 +129,10 @@ foreach net $spine_nets {
   $net setDoNotTouch 1
 }
 
-# Each trunk hop is a 1675 um wire with no room for a repeater on the
-# partition; it may go round through the margin beside the partitions.
-# Wide wires were tried (1.6 um): global routing dropped the rule for
-# congestion and detailed routing then kept 80 violations after 45
-# rounds, so the hops keep the default width and the trims absorb them.
+# A hop has no room for a repeater on its way. Wide wires were tried
+# (1.6 um): global routing dropped the rule for congestion and detailed
+# routing then kept 80 violations after 45 rounds, so the hops keep the
+# default width and the trims absorb them.
 
 # nets the tree builder may buffer: clk_top, pclk and every gated branch
 set tree_nets [list clk_top [[[$block findBTerm pclk] getNet] getName]]
