@@ -58,6 +58,7 @@ export FASTROUTE_TCL = $(FLOW_DIR)/yerres_sgm/fastroute.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/yerres_sgm/post_global_place.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/yerres_sgm/pre_resize.tcl
 export PRE_CTS_TCL = $(FLOW_DIR)/yerres_sgm/pre_cts.tcl
-# The clock trunk crosses each partition at its Metal5 corridor, whose
-# centre the partition's floorplan puts this far above its origin (um).
+# The clock trunk's buffers stand at the height of the partitions' Metal5
+# corridor, whose centre the partition's floorplan puts this far above its
+# origin (um).
 export PARTITION_CORRIDOR_Y = 280.01

@@ -1,9 +1,11 @@
 # antenna diodes at the partitions' edges
-# The partition's abstract carries no gate or diffusion area, so the
-# router's antenna check sees neither a gate inside a partition that a top
-# wire joins nor the partition's driver behind a top gate. The kit's deck,
-# with a diode counted only where it is joined at or below the layer
-# judged, found such gates up to a ratio of 2,151 (release 1.1). Each
+# Until release 1.4 the partition's abstract carried no gate or diffusion
+# area, so the router's antenna check saw neither a gate inside a
+# partition that a top wire joins nor the partition's driver behind a top
+# gate. The kit's deck, with a diode counted only where it is joined at or
+# below the layer judged, found such gates up to a ratio of 2,151 (release
+# 1.1). The abstract now states them (flow/abstract_lef.py), and these
+# diodes stay as a first protection that the check then judges. Each
 # signal net across an edge gets an sg13g2_antennanp beside every
 # partition input on it and, where a partition drives it, beside every top
 # gate that it feeds. Clock nets keep the tree's own wiring. A net that the
