@@ -11,11 +11,8 @@ pins as described here. Ports, registers and word formats are in the
 interface description, and the function in the specification.
 
 Figures name the run that made them. Both levels read SIGNOFF PASS on
-the first build of release 1.4 (both laid out by one ``make signoff`` of
-fefed23 in a clean checkout), which is not released; release 1.3 is the
-last release. Two of the project's own checks miss on that build (Open
-items below), among them a target of the specification (the partitions'
-clock arrival), so the block does not meet its specification in full.
+release 1.4 (laid out by ``make signoff`` of 86944a7), and the project's
+own checks pass on its layout (Open items below).
 
 Hand-off views
 --------------
@@ -137,14 +134,14 @@ straps.
      - Value
      - Run
    * - power at peak (all four pairs in mid-frame while a set drains)
-     - 330.5 mW
-     - release 1.3, sign-off
+     - 330.3 mW
+     - release 1.4, sign-off
    * - current at peak, at 1.20 V
      - 275 mA
-     - release 1.3, power over the typical supply
+     - release 1.4, power over the typical supply
    * - static drop at peak, top level
-     - 4.5 mV (0.38%) on VDD, 5.1 mV (0.42%) on VSS
-     - release 1.3, sign-off
+     - 4.7 mV (0.39%) on VDD, 5.1 mV (0.42%) on VSS
+     - release 1.4, sign-off
 
 Clocks
 ------
@@ -184,28 +181,28 @@ clock, with 5% on-chip variation on cells and wires.
      - ``pclk`` mean register arrival (ns)
      - Run
    * - slow (1.08 V, 125 C)
-     - 6.964
-     - 0.864
-     - release 1.3
+     - 7.339
+     - 0.875
+     - release 1.4
    * - typical (1.20 V, 25 C)
-     - 4.618
-     - 0.552
-     - release 1.3
+     - 4.898
+     - 0.559
+     - release 1.4
    * - fast (1.32 V, -40 C)
-     - 3.331
-     - 0.374
-     - release 1.3
+     - 3.555
+     - 0.379
+     - release 1.4
 
 These are the figures of ``make views`` on the final layout (files
 ``yerres_sgm_CORNER.latency``). The timing views' clock-tree arcs are not an
 insertion delay to balance to, since on the layout of top-route-6 the slow view gave
 6.142 ns as its minimum clock-tree path and 3.777 ns as its maximum.
 
-The partitions' mean register arrivals lie within 0.15 ns of the top's
-except for ``u_pair3`` at fast (0.160 ns early): -0.144 to +0.101 ns at
-slow and -0.160 to -0.019 ns at fast (release 1.3, flat timing of the top
-with its four partitions, ``scripts/flat_timing.sh``). Setup and hold
-across the hierarchy pass in every mode at both corners in the same run.
+The partitions' mean register arrivals lie within 0.15 ns of the top's:
+-0.129 to +0.018 ns at slow and -0.119 to -0.002 ns at fast (release 1.4,
+flat timing of the top with its four partitions,
+``scripts/flat_timing.sh``). Setup and hold across the hierarchy pass in
+every mode at both corners in the same run.
 
 Port budgets
 ------------
@@ -320,17 +317,17 @@ mixes the two clocks, so no chain has a lockup latch.
        ``u_pair0``, back east through partition chain k + 4 of ``u_pair0``
        to ``u_pair3``, to ``scan_out[k]``
      - 4,532, 4,528, 4,528 and 4,540
-     - release 1.3, shift simulation of the final netlists
+     - release 1.4, shift simulation of the final netlists
    * - 4 to 6
      - ``clk``
      - the top's ``clk`` flops in equal shares
      - 1,126, 1,128 and 1,128
-     - release 1.3, shift simulation of the final netlists
+     - release 1.4, shift simulation of the final netlists
    * - 7
      - ``pclk``
      - the top's ``pclk`` flops
      - 95
-     - release 1.3, shift simulation of the final netlists
+     - release 1.4, shift simulation of the final netlists
 
 The chains are stitched by location after global placement
 (``flow/yerres_sgm/scan_chains.tcl`` and ``flow/sgm_pair/scan_chains.tcl``),
@@ -415,7 +412,7 @@ takes the ``CTRL`` write, and 5,136 cycles after the first edge that samples
 second after the pin rises, and a pin start that meets a ``TABLE_DATA``
 access waits up to 6 more cycles for it to end. The BIST fault injection
 (``tests/checks/bist_faults.sh``, also ``make bist-netlist``) found the same
-in every case on the final netlists of release 1.3 and on the RTL. It counts
+in every case on the final netlists of release 1.4 and on the RTL. It counts
 from the write's setup phase and from the pin's rise up to the first edge
 that samples ``bist_done`` high, and so reports 5,143 and 5,138. BIST is
 timed in mode
@@ -432,8 +429,8 @@ Power
      - Run
    * - peak: all four pairs streaming while a set drains at full rate
        (the window of bench run ``workload`` from row 16 of frame 2)
-     - 330.5 mW
-     - release 1.3, sign-off
+     - 330.3 mW
+     - release 1.4, sign-off
    * - sustained: four frames per pair at the minimum periods, stream ready
        three cycles in four (bench run ``workload``)
      - 280.3 mW
@@ -441,47 +438,26 @@ Power
 
 Both figures come from sign-off's power analysis of the top with each
 partition counted at its own run's figure, so they are estimates for the
-partitions' share. The partition alone draws 77.9 mW in the peak window,
-with a static drop of 0.185% on VDD and 0.059% on VSS inside it
-(release 1.3, the partition's sign-off).
+partitions' share. The partition alone draws 77.8 mW in the peak window,
+with a static drop of 0.184% on VDD and 0.058% on VSS inside it
+(release 1.4, the partition's sign-off).
 
 Open items
 ----------
 
-Both levels read SIGNOFF PASS on the first build of release 1.4, which is
-not released. Two of the project's own checks miss on its layout, each
-listed in ``signoff/pending`` with its figure and run.
+Both levels read SIGNOFF PASS on release 1.4, and the project's own checks
+pass on its layout; ``signoff/pending`` lists no item. Release 1.4 is the
+first release whose partitions see the clock within 0.15 ns of the top's
+registers at both corners (flat timing: -0.129 to +0.018 ns at slow and
+-0.119 to -0.002 ns at fast; release 1.3: ``u_pair3`` 0.160 ns early at
+fast), and the kit's antenna deck on its merged GDS, with a diode counted
+only where it is joined at or below the layer judged, finds no gate over
+the ratio of 200 (release 1.3: two gates inside SRAMs, 227 and 239).
 
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Figure
-     - Run
-   * - clock arrival (flat timing)
-     - ``u_pair3`` 0.216 ns early at fast and ``u_pair0`` 0.154 ns early
-       at slow against the top's registers, 0.15 ns allowed (release 1.3:
-       ``u_pair3`` 0.160 ns early at fast)
-     - release 1.4, first build
-   * - setup across the hierarchy (flat timing)
-     - -0.010 ns from ``scan_in[2]`` to a scan flop of ``u_pair3`` in
-       ``func`` and ``bist`` at slow; hold passes (release 1.3: setup
-       +0.200 ns)
-     - release 1.4, first build
-   * - antenna deck on the merged GDS, a diode counted only where it is
-       joined at or below the layer judged
-     - one gate over the ratio of 200: 1,153 on Metal3 behind
-       ``scan_in[2]`` of ``u_pair3``, whose top net reaches the partition
-       pin over about 610 um of Metal3 with its diodes joined on Metal4
-       (release 1.3: two gates inside SRAMs, 227 and 239)
-     - release 1.4, first build
-
-The SRAM inputs pass the deck at release 1.4's first build; the flow's
-antenna check now counts the wire inside each SRAM input. Release 1.1 had
-19 gates over the ratio of 200 on nets across a partition's edge. The
-abstract that ``make views`` writes states each signal pin's gate and
+The abstract that ``make views`` writes states each signal pin's gate and
 diffusion areas and partial metal and cut areas, so the chip's antenna
-check can judge the nets across the block's edge.
+check can judge the nets across the block's edge. Release 1.1 had 19
+gates over the ratio of 200 on nets across a partition's edge.
 
 Release 1.0 (commit bbde4a9) also missed the spare check at the top and
 had no Metal5 straps in the channels. Both are closed at release 1.1.

@@ -604,7 +604,12 @@ builder, which cannot put a branch point on a partition:
      - ``clk_feed``: the trunk
    * - ``clk_spine_trunk_N``
      - channel east of ``u_pairN``, at the height of the Metal5 corridor
-     - the next trunk buffer west and the leaf of ``u_pairN``
+     - the next trunk buffer west, and the leaf of ``u_pairN`` (but for
+       ``u_pair3``)
+   * - ``clk_spine_return_3``
+     - channel east of ``u_pair2``, beside ``clk_spine_trunk_2``
+     - a hop back east to the leaf of ``u_pair3``, with the diode
+       ``clk_spine_diode_3`` beside the leaf
    * - ``clk_spine_trim_N_K``
      - beside the leaf
      - trim buffers ahead of the leaf
@@ -613,17 +618,22 @@ builder, which cannot put a branch point on a partition:
      - ``u_pairN/clk``
    * - ``clk_top_return``
      - channel east of ``u_pair2``, beside ``clk_spine_trunk_2``
-     - a hop back east over ``u_pair3`` to the top's tree
+     - a hop back east, round ``u_pair3``, to the top's tree
    * - ``clk_top_delay_K``, ``clk_top_root``
      - 200 um into the top-logic region, at the corridor's height
      - the top's own tree (``clk_top``), delayed to the partitions' mean
 
-The trunk nets keep the default width. Each hop is a 1675 um wire, whose
-delay scales less between the slow and fast corners than a cell's (about
-1.4 against 2.3 for a buffer), so a partition further along the trunk sees
-more wire in its clock than trims, being cells, can match at both corners.
-The top's tree takes its clock through one hop out and one back, so that the
-wire in its clock lies amid the partitions' (nought to three hops). Trims
+The trunk nets keep the default width. The global router takes each
+layer's obstructions of a macro by their bounding box, so it sees no
+corridor over a partition, and each hop runs round the partition: up a
+channel on Metal4, along the north strip on Metal5 and down the next
+channel, some 3,300 to 3,450 um. Its delay is mostly wire, which scales
+less between the slow and fast corners than a cell's (about 1.3 to 1.5
+against 2.3 for a buffer), so trims, being cells, match partitions whose clocks
+cross unlike amounts of wire at one corner only. The clock of ``u_pair0``
+crosses three hops, ``u_pair1`` two and ``u_pair2`` one; ``u_pair3`` takes
+its clock one hop out and one back, as the top's tree does (it had none
+before release 1.4). Trims
 and the delay chain are first counted on a trial global route after the tree
 is built (``flow/yerres_sgm/balance.tcl``), and counted again on the routed
 database from its extracted parasitics (``flow/yerres_sgm/clock_eco.tcl``)

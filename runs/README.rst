@@ -439,3 +439,36 @@ partition and 284,470 um2 at the top.
      - 0 (sign-off drc passes)
      - 17,467 synthesized
      - 51.3% placed, 56.1% final (top-logic region)
+   * - `top-spine-trial <release-1.4.rst>`_
+     - yerres_sgm
+     - c07f21c (``pre_cts.tcl`` with return hops for ``u_pair2`` and ``u_pair3``, uncommitted)
+     - detailed route and the clock ECO's count, then stopped: return hops for both near partitions put ``u_pair2`` furthest from the top (invariant -0.635 ns), expected worst clock error 0.204 ns; only ``u_pair3`` keeps its return hop
+     - 
+     - 
+     - 
+     - 0
+     - 0 router violations
+     - 
+     - 
+   * - `release-1.4 <release-1.4.rst>`_
+     - sgm_pair
+     - 86944a7
+     - release 1.4: ``make signoff``, the partition's layout that of the first build (its inputs unchanged), views with each pin's antenna figures; sign-off PASS
+     - +0.141 sign-off
+     - 0.00 sign-off
+     - +0.023 sign-off
+     - 0
+     - 0 (sign-off drc passes)
+     - 36,947 synthesized
+     - 54.1% placed, 60.5% final
+   * - `release-1.4 <release-1.4.rst>`_
+     - yerres_sgm
+     - 86944a7
+     - release 1.4: ``make signoff``, the top from synthesis on the partition's abstract with antenna figures and with a return hop for the clock of ``u_pair3``; sign-off PASS; strict antenna deck passes on the merged GDS; flat timing passes, clock arrival -0.129 to +0.018 ns at slow and -0.119 to -0.002 ns at fast
+     - +0.351 sign-off (+0.141 flat)
+     - 0.00 sign-off
+     - +0.077 sign-off (+0.066 flat)
+     - 0
+     - 0 (sign-off drc passes)
+     - 17,467 synthesized
+     - 51.3% placed, 56.0% final (top-logic region)
