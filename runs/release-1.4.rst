@@ -224,7 +224,9 @@ Sign-off
    * - ``signoff run signoff/yerres_sgm.toml --record`` (``make signoff``)
      - SIGNOFF PASS, 30 groups
    * - ``signoff run signoff/yerres_sgm.toml --release``
-     - running when this was written
+     - SIGNOFF PASS, 31 groups, its ``record`` group comparing the figures
+       of the ``--record`` run (``-j 12``, beside the own checks of ``make
+       signoff``)
 
 .. list-table::
    :header-rows: 1
@@ -272,9 +274,47 @@ Sign-off
 Own checks
 ----------
 
-Within ``make signoff``, flat timing, the scan shift of both levels and
-the four-state reset passed; the other steps were running when this was
-written. Each step also ran on its own beside the sign-offs, on the same
-layouts, and passed: flat timing (the same figures), the top's scan shift,
-the four-state reset, BIST fault injection, the layout targets and spares
-of the top, and the strict antenna deck on the merged GDS.
+Each step of ``scripts/signoff_all.sh`` after the two sign-offs, within
+``make signoff`` (``signoff_all: all passed``). Flat timing and the
+strict antenna deck also ran on their own beside the sign-offs, as soon
+as the top's GDS was written, with the same results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Time
+   * - flat timing, func, bist and shift at slow and fast
+     - PASS: setup +0.141 ns at slow, hold +0.066 ns at fast, every driver with a load annotated; the partitions see the clock -0.129 to +0.018 ns from the top's registers at slow and -0.119 to -0.002 ns at fast
+     - 230 s
+   * - scan shift, ``sgm_pair``: 8 chains of 565 to 568 flops (0 of 2,068 bits in error)
+     - PASS
+     - 32 s
+   * - scan shift, ``yerres_sgm`` through the four partitions (0 of 16,771 bits, 0 of 367,285 flop states in error)
+     - PASS
+     - 897 s
+   * - four-state reset on the final netlists (4,447 samples with traffic, none with a control output unknown)
+     - PASS
+     - 47 s
+   * - BIST fault injection on the final netlists, 21 cases from APB and from the pin
+     - PASS; ``bist_done`` 5,143 cycles after the ``CTRL`` write, 5,138 after ``bist_start`` rises
+     - 855 s
+   * - layout targets, placed and final, both levels
+     - PASS (54.1% and 60.5% in the partition, 51.3% and 56.0% in the top-logic region; channels 40.32 um, aspect 7.18:1)
+     - 8 s
+   * - spares and fill, ``sgm_pair``
+     - PASS (1.05% of cell area, 134.6 um at worst; every free site filled)
+     - 16 s
+   * - spares and fill, ``yerres_sgm``
+     - PASS (1.32% of cell area, 141.1 um at worst; every free site filled)
+     - 10 s
+   * - kit's antenna deck, a diode or driver counted only where joined at or below the layer judged, on the top's merged GDS
+     - PASS, no gate over the kit's ratios (first build: 1,153 behind ``scan_in[2]`` of ``u_pair3``; release 1.3: 227 and 239 inside SRAMs)
+     - 1690 s
+
+``make views`` and ``make pin-map`` ran on this layout: every constraint
+file reads back cleanly in its own timer session (worst setup +0.351 ns
+and hold +0.077 ns, as sign-off), the mean register arrivals are 7.339,
+4.898 and 3.555 ns for ``clk`` at slow, typical and fast, and
+``doc/pin_map.rst`` is unchanged.

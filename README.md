@@ -230,8 +230,8 @@ everything that is generated.
 | `signoff run signoff/sgm_pair.toml --record` | SIGNOFF PASS, 29 groups; its figures are the first build's, the partition's layout being the same |
 | `signoff run signoff/sgm_pair.toml --release` | SIGNOFF PASS, 30 groups (`-j 3`, beside the top's sign-off) |
 | `signoff run signoff/yerres_sgm.toml --record` | SIGNOFF PASS, 30 groups |
-| `signoff run signoff/yerres_sgm.toml --release` | running when this was written |
-| Own checks | within `make signoff`: flat timing, scan shift of both levels and the four-state reset pass; the other steps were running when this was written. Run on their own beside the sign-offs on the same layouts, BIST fault injection, layout targets, spares and fill, and the strict antenna deck on the merged GDS pass |
+| `signoff run signoff/yerres_sgm.toml --release` | SIGNOFF PASS, 31 groups (`-j 12`, beside the own checks of `make signoff`) |
+| Own checks | all pass within `make signoff` (`signoff_all: all passed`): flat timing, scan shift of both levels, four-state reset, BIST fault injection, layout targets placed and final, spare and fill checks of both levels, and the antenna deck on the merged GDS (`scripts/antenna_strict.sh`), with a diode counted only where joined at or below the layer judged |
 | Released | yes |
 | Record | [runs/release-1.4.rst](runs/release-1.4.rst); the worst flat paths and the clock arrivals are in [runs/release-1.4-paths.txt](runs/release-1.4-paths.txt); the first build, which missed the antenna deck and flat timing, in [runs/release-1.4-build-1.rst](runs/release-1.4-build-1.rst) |
 
